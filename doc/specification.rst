@@ -1,0 +1,155 @@
+Specification
+=============
+
+``dmt`` is a displaced-micromesh tessellator for the geometry pipeline of a
+GPU, one per graphics processing cluster. It takes base triangles and their
+compressed height blocks from the front end and sends displaced
+micro-triangles to primitive setup. It is one flat hard macro in ASAP7 with
+six SRAMs, closed at 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C) with
+5% on-chip variation, and checked for hold at FF as well.
+
+What is seen at the ports, the number formats and the arithmetic are given
+in the interface document (Interface). This document describes how the
+block is built.
+
+Units and data flow
+-------------------
+
+Data flows west to east. Every unit runs on ``clk`` except the ring node.
+
+======================  ==========================================  =====================
+unit                    role                                        memories
+======================  ==========================================  =====================
+``dmt_setup``           collects three beats, finds the edge and    none
+                        interior levels, forms the lane constants
+``dmt_decoder``         collects a block and rebuilds the height    writes the height
+                        lattice coarse to fine                      store
+``dmt_height_store``    two buffers of two banks each               four
+                                                                    ``fakeram7_128x64``
+``dmt_walker``          steps the lattice one level-3 subtriangle   none
+                        at a time, issues sends
+``dmt_lane``            height fetch and mapping, eight             reads the height
+                        interpolators, displacement                 store
+``dmt_assembler``       vertex window, boundary store, re-sends,    two
+                        micro-triangles, credits, output registers  ``fakeram_256x128``
+``dmt_ring``            ring node, configuration registers and the  none
+                        crossing into the core
+======================  ==========================================  =====================
+
+Shared pieces sit behind wrappers: ``dmt_sram_128x64`` and
+``dmt_sram_256x128`` around the SRAMs, ``dmt_clock_gate`` around the ASAP7
+integrated clock gate with its test enable on ``scan_en``, ``dmt_sync`` for
+two-flop synchronizers and ``dmt_reset_sync`` for the two reset
+synchronizers. ``dmt_fma`` is the one fused multiply-add, parameterized by
+format and by the width of its first operand.
+
+Every flip-flop resets synchronously from the synchronized reset of its
+clock domain, because ASAP7 has no scan flip-flop with an asynchronous reset.
+Only the two reset synchronizers keep an asynchronous assert.
+
+Setup to walker
+---------------
+
+Setup owns two banks of lane constants. It fills a free bank, then offers the
+triangle on ``tri_valid`` with the bank number, the interior level, the three
+edge levels (edge k in bits [3k+2:3k]), the canonical-order flags and the tag.
+The walker takes it with ``tri_ready`` when it starts the triangle. After the
+last send of the triangle has passed the last lane stage that reads
+constants, the walker pulses ``bank_release`` with the bank number, and setup
+may fill that bank again. Setup also sends the interior and micromap levels
+to the decoder, one entry per triangle in order, as soon as it knows them.
+
+The constants of a bank, as one vector of ``CONST_W`` = 1606 bits:
+
+============  ==========================================================
+bits          contents
+============  ==========================================================
+[127:0]       P0, position of vertex 0 as input
+[255:128]     P1
+[383:256]     P2
+[447:384]     D0, direction of vertex 0 as input
+[511:448]     D1
+[575:512]     D2
+[703:576]     E1 = P1 - P0, FP32
+[831:704]     E2 = P2 - P0, FP32
+[895:832]     F1 = D1 - D0, FP16
+[959:896]     F2 = D2 - D0, FP16
+[1087:960]    G0, edge 0: P of the canonical second end point minus P of
+              the first, FP32
+[1215:1088]   G1, edge 1
+[1343:1216]   G2, edge 2
+[1407:1344]   H0, edge 0: the same for directions, FP16
+[1471:1408]   H1
+[1535:1472]   H2
+[1567:1536]   height scale s
+[1599:1568]   height bias b
+[1602:1600]   flip, bit k for edge k: set when the canonical first end
+              point is the edge's second vertex in triangle order
+[1605:1603]   interior level L
+============  ==========================================================
+
+Edge k runs from vertex k to vertex (k+1) mod 3. Each difference is one
+``fma(1, Q, -P)`` per component.
+
+Decoder and height store
+------------------------
+
+Buffer b of the height store is SRAMs 2b (bank 0) and 2b+1 (bank 1). A
+lattice of level L is stored in row-major order of its own coordinates: the
+vertex (i, j) has index ``j(2^L+1) - j(j-1)/2 + i``, five 11-bit heights go
+to a 64-bit word (index n in word n/5, bits [11(n mod 5)+10 : 11(n mod 5)]),
+and word w lies in bank w[0] at address w[6:1]. Bits [63:55] of a word are
+zero. A level-5 lattice fills 113 words.
+
+The decoder writes the buffer that it owns through ``dec_en``, ``dec_we``,
+``dec_addr`` and ``dec_wdata`` (bank 0 in the low half of each vector) and
+may read it back on ``dec_rdata`` one cycle after a read. When a lattice is
+complete it offers it on ``hs_valid`` with ``hs_buf``, the walker takes it
+with ``hs_ready`` when it starts the matching triangle, and pulses
+``hs_release`` with the buffer number once the lane has made its last read
+of it. The decoder touches a buffer only between its release and its next
+offer, so the decoder and the lane never address one buffer in the same
+cycle.
+
+Lane
+----
+
+The lane takes one send per cycle from the walker's issue registers and
+gives its displaced position nine cycles later on ``out_valid``,
+``out_pos`` and ``out_tag``. It never stalls. The issue fields are:
+
+=================  ==============================================================
+field              meaning
+=================  ==============================================================
+``issue_valid``    a send is issued
+``issue_bank``     constants bank
+``issue_kind``     0 interior vertex, 1 vertex inside an edge, 2 corner
+``issue_index``    the edge or the corner number
+``issue_u``        interior: i; edge: the numerator n of t = n / 2^L, counted
+                   from the canonical first end point
+``issue_v``        interior: j
+``issue_level``    L
+``issue_hbuf``     height buffer
+``issue_hword``    word of the vertex's height in that buffer
+``issue_hpos``     position of the height in the word, 0 to 4
+``issue_tag``      carried unchanged to ``out_tag``
+=================  ==============================================================
+
+Stages 1 to 3 form ``fma(u, E1, P0)`` (or ``fma(t, G, PA)`` for an edge
+vertex), stages 4 to 6 ``fma(v, E2, ...)``, and stages 7 to 9 the
+displacement, with the direction formed alongside in FP16. The height word
+is read in stage 1 and the mapped height is ready before stage 7. Corners
+pass their input position and direction through the first six stages
+unchanged.
+
+Lane latency
+------------
+
+A send is decided in cycle D and held in the walker's issue registers in
+D + 1. The lane's output register holds it in D + 10 and the vertex port
+register in D + 11. The lane latency is therefore 11 cycles: issue 1,
+interpolation 6, displacement 3 and the port register 1. A re-send from the
+boundary store reaches its port in the same D + 11.
+
+A credit pulse at the port in cycle C is registered in C + 1 and counted in
+C + 2, when it can take part in an issue decision.
