@@ -94,7 +94,7 @@ Note that this is not the usual unorm scale of h / 2047: the front end folds
 the factor 2048/2047 into the height scale where it wants it.
 
 An FP16 direction is widened to FP32 exactly, except that a subnormal is
-flushed to zero and a NaN becomes the canonical FP32 NaN.
+flushed to a zero of the same sign and a NaN becomes the canonical FP32 NaN.
 
 Base-triangle stream
 --------------------
@@ -245,11 +245,13 @@ For each edge, with end points P and Q in canonical order:
 2. ``d2 = fma(dx, dx, fma(dy, dy, +0))``.
 3. The raw level is the number of k in 0 to 4 for which d2 > T·4^k, where T
    is the target squared micro-edge length from the ring (register
-   ``TARGET``). T·4^k is exact, or +infinity where it overflows. A NaN d2
-   gives 0.
-4. The cap is the edge's cap from beat 2. A cap above M is taken as M, and
-   bit 1 of the status register is set. A micromap level of 6 or 7 is taken
-   as 5, with the same status bit.
+   ``TARGET``). T·4^k is exact, or an infinity where it overflows. A
+   subnormal T is taken as a zero of its sign. Comparisons follow IEEE 754,
+   so a NaN d2 or a NaN T gives 0.
+4. The cap is the edge's cap from beat 2. A micromap level of 6 or 7 is
+   first taken as 5, and bit 1 of the status register is set. A cap above M
+   is then taken as M, with the same status bit. The block format is
+   checked against M as taken.
 5. The edge level e is the raw level limited to the cap. If either end
    point is invalid, e is the cap, and bit 2 of the status register is set.
 
@@ -293,8 +295,9 @@ with each vertex moved as above:
 - (i, j), (i+1, j), (i, j+1) for i + j <= 2^L - 1,
 - (i+1, j), (i+1, j+1), (i, j+1) for i + j <= 2^L - 2,
 
-each named in that order, which is the base triangle's winding. A triangle
-in which two vertices have become one is not sent. A level-4 triangle with no
+each named in exactly that order, which is the base triangle's winding; a
+rotation of the three is a different triangle. A triangle in which two
+vertices have become one is not sent. A level-4 triangle with no
 decimated edge has 256 micro-triangles over 153 distinct vertices.
 
 The set of micro-triangles of a base triangle is fixed by these rules; the

@@ -1,0 +1,596 @@
+#!/usr/bin/env python3
+# Case sets for the tessellator testbench
+
+import argparse
+import math
+import os
+import random
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import dmt_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+ALT_TARGET = 0x3A800000
+
+
+def f32(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def f16(value):
+    return struct.unpack("<H", struct.pack("<e", value))[0]
+
+
+def value32(bits):
+    return struct.unpack("<f", struct.pack("<I", bits))[0]
+
+
+def correction_range(fmt, level):
+    corrections = model.FORMATS[fmt]["corrections"]
+    if level > len(corrections):
+        return 0, 0
+    width = corrections[level - 1][1]
+    return -(1 << (width - 1)), (1 << (width - 1)) - 1
+
+
+def encode_block(fmt, mode, shifts, corners, corrections):
+    fields = model.FORMATS[fmt]
+    block = fmt | mode << 1
+    for level in range(len(fields["corrections"])):
+        block |= shifts[level] << (fields["shifts"] + 3 * level)
+    for k, height in enumerate(corners):
+        block |= height << (fields["heights"] + 11 * k)
+    for level, (offset, width) in enumerate(fields["corrections"], 1):
+        for n, correction in enumerate(corrections[level]):
+            block |= (correction & ((1 << width) - 1)) << (offset + n * width)
+    return block
+
+
+class Vertex:
+    def __init__(self, position, direction, height):
+        self.position = position
+        self.direction = direction
+        self.height = height
+
+    def word(self):
+        return model.join(self.position, 32)
+
+
+class Triangle:
+    def __init__(self, vertices, micromap, fmt, caps, mode, expect, note):
+        self.vertices = vertices
+        self.micromap = micromap
+        self.fmt = fmt
+        self.caps = caps
+        self.mode = mode
+        self.expect = expect
+        self.note = note
+
+
+class CaseSet:
+    def __init__(self, name, seed, target=model.DEFAULT_TARGET):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.target = target
+        self.vertices = []
+        self.triangles = []
+        self.expected_status = None
+
+    # Mesh construction
+
+    def direction(self):
+        rng = self.rng
+        return tuple(f16(rng.uniform(-1.0, 1.0)) for _ in range(3)) + (f16(rng.uniform(-0.1, 0.1)),)
+
+    def vertex(self, x, y, w=None, position=None, direction=None, height=None):
+        """Add a vertex at screen position (x, y), or at a given clip position."""
+        rng = self.rng
+        if position is None:
+            if w is None:
+                w = rng.uniform(0.6, 2.5)
+            w = value32(f32(w))
+            z = rng.uniform(0.1, 0.9)
+            position = (f32(x * w), f32(y * w), f32(z * w), f32(w))
+        if direction is None:
+            direction = self.direction()
+        if height is None:
+            height = rng.randrange(2048)
+        self.vertices.append(Vertex(tuple(position), tuple(direction), height))
+        return len(self.vertices) - 1
+
+    def triangle(self, vertices, micromap, fmt=None, caps=None, mode=None, expect=None, note=""):
+        if fmt is None:
+            fmt = 0 if min(micromap, 5) <= 3 else 1
+        self.triangles.append(Triangle(tuple(vertices), micromap, fmt, caps, mode, expect, note))
+        return len(self.triangles) - 1
+
+    def shape(self, cx, cy, sides, angle, micromap, **options):
+        a, b, c = sides
+        corner = (c * c + a * a - b * b) / (2 * c)
+        height = math.sqrt(max(a * a - corner * corner, 0.0))
+        points = [(0.0, 0.0), (c, 0.0), (corner, height)]
+        mx = sum(p[0] for p in points) / 3
+        my = sum(p[1] for p in points) / 3
+        cos, sin = math.cos(angle), math.sin(angle)
+        ids = []
+        for px, py in points:
+            px, py = px - mx, py - my
+            ids.append(self.vertex(cx + px * cos - py * sin, cy + px * sin + py * cos))
+        return self.triangle(ids, micromap, **options)
+
+    # Edges shared between triangles
+
+    def edge_key(self, triangle, edge):
+        ids = self.triangles[triangle].vertices
+        return frozenset((ids[edge], ids[(edge + 1) % 3]))
+
+    def shared_edges(self):
+        owners = {}
+        for index in range(len(self.triangles)):
+            for edge in range(3):
+                owners.setdefault(self.edge_key(index, edge), []).append((index, edge))
+        shared = []
+        for key, users in owners.items():
+            if len(users) > 2:
+                raise ValueError("%s: edge shared by more than two triangles" % self.name)
+            if len(users) == 2:
+                shared.append((key, users[0], users[1]))
+        return shared
+
+    def components(self):
+        parent = list(range(len(self.triangles)))
+
+        def find(n):
+            while parent[n] != n:
+                parent[n] = parent[parent[n]]
+                n = parent[n]
+            return n
+
+        for _, (a, _), (b, _) in self.shared_edges():
+            parent[find(a)] = find(b)
+        return [find(n) for n in range(len(self.triangles))]
+
+    # Blocks and beats
+
+    def build(self):
+        rng = self.rng
+        shared = self.shared_edges()
+        shared_keys = {key: (a, b) for key, a, b in shared}
+        roots = self.components()
+
+        # Pick mode, shifts, scale and bias per connected group
+        groups = {}
+        for index, triangle in enumerate(self.triangles):
+            group = groups.setdefault(roots[index], {})
+            if triangle.mode is not None:
+                if group.get("mode", triangle.mode) != triangle.mode:
+                    raise ValueError("%s: neighbours ask for different overflow modes" % self.name)
+                group["mode"] = triangle.mode
+        for root in sorted(groups):
+            group = groups[root]
+            group.setdefault("mode", rng.randrange(2))
+            group["shifts"] = [rng.randrange(5) for _ in range(5)]
+            group["scale"] = f32(rng.choice((1, -1)) * rng.uniform(0.01, 0.2))
+            group["bias"] = f32(rng.uniform(-0.05, 0.05))
+
+        # Take caps of shared edges from the lower micromap level
+        for triangle in self.triangles:
+            if triangle.caps is None:
+                triangle.caps = [min(triangle.micromap, 5)] * 3
+        for key, (a, edge_a), (b, edge_b) in shared:
+            cap = min(self.triangles[a].micromap, self.triangles[b].micromap, 5)
+            self.triangles[a].caps = list(self.triangles[a].caps)
+            self.triangles[b].caps = list(self.triangles[b].caps)
+            self.triangles[a].caps[edge_a] = cap
+            self.triangles[b].caps[edge_b] = cap
+
+        # Corrections on a shared edge fit both formats and are equal on both sides
+        edge_ranges = {}
+        for key, (a, _), (b, _) in shared:
+            for level in range(1, 6):
+                low_a, high_a = correction_range(self.triangles[a].fmt, level)
+                low_b, high_b = correction_range(self.triangles[b].fmt, level)
+                edge_ranges[(key, level)] = (max(low_a, low_b), min(high_a, high_b))
+        edge_corrections = {}
+
+        self.bt_beats = []
+        self.blocks = []
+        for index, triangle in enumerate(self.triangles):
+            group = groups[roots[index]]
+            ids = triangle.vertices
+            corrections = {}
+            for level in range(1, 6):
+                values = []
+                for i, j in model.added_vertices(level):
+                    low, high = correction_range(triangle.fmt, level)
+                    for edge in range(3):
+                        n = model.edge_step(level, edge, i, j)
+                        key = self.edge_key(index, edge)
+                        if n is None or key not in shared_keys:
+                            continue
+                        if ids[edge] > ids[(edge + 1) % 3]:
+                            n = (1 << level) - n
+                        slot = (key, level, n)
+                        if slot not in edge_corrections:
+                            edge_corrections[slot] = rng.randint(*edge_ranges[(key, level)])
+                        low = high = edge_corrections[slot]
+                    values.append(rng.randint(low, high))
+                corrections[level] = values
+            corners = [self.vertices[v].height for v in ids]
+            block = encode_block(triangle.fmt, group["mode"], group["shifts"], corners, corrections)
+            self.blocks.append(block)
+
+            beats = []
+            for k, v in enumerate(ids):
+                vertex = self.vertices[v]
+                beats.append(model.join(vertex.position, 32) | model.join(vertex.direction, 16) << 128)
+            beats[0] |= (group["scale"] | group["bias"] << 32) << 192
+            beats[1] |= (triangle.micromap | index % 32 << 3) << 192
+            beats[2] |= (triangle.caps[0] | triangle.caps[1] << 3 | triangle.caps[2] << 6) << 192
+            self.bt_beats.extend(beats)
+
+        self.cb_beats = []
+        for block in self.blocks:
+            count = model.FORMATS[block & 1]["beats"]
+            self.cb_beats.extend(model.split(block, count, 128))
+
+        self.results = model.run_stream(self.bt_beats, self.cb_beats, self.target)
+        self.shared = shared
+
+    # Checks
+
+    def check(self):
+        errors = []
+        results = self.results
+
+        for index, (triangle, result) in enumerate(zip(self.triangles, results)):
+            if triangle.expect is not None:
+                level, edges = triangle.expect
+                if result.level != level or tuple(result.edge_levels) != tuple(edges):
+                    errors.append("triangle %d (%s): L %d, edges %s, expected L %d, edges %s"
+                                  % (index, triangle.note, result.level, list(result.edge_levels),
+                                     level, list(edges)))
+        errors.extend(mesh_errors(results, allow_equal_positions=self.name == "errors"))
+
+        status = model.status_of(results)
+        if self.expected_status is not None and status != self.expected_status:
+            errors.append("status %d, expected %d" % (status, self.expected_status))
+
+        self.shared_lines = []
+        for key, (a, edge_a), (b, edge_b) in self.shared:
+            problems, points = shared_edge_errors(results, a, edge_a, b, edge_b)
+            errors.extend(problems)
+            for position in points:
+                self.shared_lines.append(a << 144 | b << 128 | position)
+        return errors
+
+    # Case files
+
+    def write(self, directory):
+        results = self.results
+        prefix = os.path.join(directory, self.name)
+        lines = []
+        counts = []
+        for index, result in enumerate(results):
+            triangles = result.micro_triangles()
+            counts.append(len(triangles))
+            for positions in triangles:
+                lines.append(int(model.triangle_line(index, result.base.tag, positions), 16))
+        config = [self.target, len(results), len(self.cb_beats), len(lines),
+                  model.status_of(results), len(self.shared_lines)]
+
+        model.write_hex(prefix + ".bt.hex", self.bt_beats, 64)
+        model.write_hex(prefix + ".cb.hex", self.cb_beats, 32)
+        model.write_hex(prefix + ".tri.hex", lines, 102)
+        model.write_hex(prefix + ".cnt.hex", counts, 4)
+        model.write_hex(prefix + ".cfg.hex", config, 8)
+        model.write_hex(prefix + ".shared.hex", self.shared_lines, 40)
+        return config
+
+    def summary(self):
+        rows = []
+        for index, (triangle, result) in enumerate(zip(self.triangles, self.results)):
+            rows.append("  %2d  M %d  fmt %d  caps %s  edges %s  L %d  status %d  %4d  %s"
+                        % (index, triangle.micromap, triangle.fmt, "".join(map(str, result.caps)),
+                           "".join(map(str, result.edge_levels)), result.level, result.status,
+                           len(result.triangles), triangle.note))
+        return rows
+
+
+def mesh_errors(results, allow_equal_positions=False):
+    errors = []
+    for index, result in enumerate(results):
+        for triangle in result.triangles:
+            (i0, j0), (i1, j1), (i2, j2) = triangle
+            area = (i1 - i0) * (j2 - j0) - (j1 - j0) * (i2 - i0)
+            if len(set(triangle)) != 3 or area <= 0:
+                errors.append("triangle %d: micro-triangle %s is degenerate or turned over"
+                              % (index, triangle))
+            positions = [result.positions[vertex] for vertex in triangle]
+            if len(set(positions)) != 3 and not allow_equal_positions:
+                errors.append("triangle %d: micro-triangle %s has equal positions" % (index, triangle))
+    return errors
+
+
+def shared_edge_errors(results, a, edge_a, b, edge_b):
+    first, second = results[a], results[b]
+    errors = []
+    if first.edge_levels[edge_a] != second.edge_levels[edge_b]:
+        errors.append("triangles %d and %d: edge levels %d and %d on one edge"
+                      % (a, b, first.edge_levels[edge_a], second.edge_levels[edge_b]))
+    points_a = first.edge_vertices(edge_a)
+    points_b = second.edge_vertices(edge_b)
+    same_direction = first.base.position_words[edge_a] == second.base.position_words[edge_b]
+    if not same_direction:
+        points_b = points_b[::-1]
+    if points_a != points_b:
+        errors.append("triangles %d and %d: vertices along the shared edge differ" % (a, b))
+    if first.edge_segments(edge_a) != second.edge_segments(edge_b):
+        errors.append("triangles %d and %d: sides along the shared edge differ" % (a, b))
+    expected = (1 << first.edge_levels[edge_a]) + 1
+    if len(points_a) != expected:
+        errors.append("triangles %d and %d: %d vertices on the shared edge, expected %d"
+                      % (a, b, len(points_a), expected))
+    return errors, points_a
+
+
+# Case sets
+
+def workload():
+    cases = CaseSet("workload", 101)
+
+    # Two jittered grids of level-4 triangles, one per overflow mode
+    for grid, (x0, y0, mode) in enumerate(((-0.75, -0.6, 0), (0.1, 0.15, 1))):
+        columns, rows, pitch = 5, 2, 0.11
+        ids = {}
+        for r in range(rows + 1):
+            for c in range(columns + 1):
+                jitter_x = cases.rng.uniform(-0.012, 0.012)
+                jitter_y = cases.rng.uniform(-0.012, 0.012)
+                ids[(c, r)] = cases.vertex(x0 + c * pitch + jitter_x, y0 + r * pitch + jitter_y)
+        for r in range(rows):
+            for c in range(columns):
+                quad = (ids[(c, r)], ids[(c + 1, r)], ids[(c + 1, r + 1)], ids[(c, r + 1)])
+                if (c + r) % 2:
+                    first, second = (quad[0], quad[1], quad[2]), (quad[0], quad[2], quad[3])
+                else:
+                    first, second = (quad[0], quad[1], quad[3]), (quad[1], quad[2], quad[3])
+                for corners in (first, second):
+                    rotation = cases.rng.randrange(3)
+                    corners = corners[rotation:] + corners[:rotation]
+                    cases.triangle(corners, 4, mode=mode, expect=(4, (4, 4, 4)), note="grid %d" % grid)
+    cases.expected_status = 0
+    return cases
+
+
+def mixed():
+    cases = CaseSet("mixed", 102)
+    v = cases.vertex
+
+    # Corner rounding: shared corners at x = 0.09 and x = -0.59
+    a0 = v(0, 0, position=(f32(0.09), f32(0.30), f32(0.5), f32(1.0)))
+    a1 = v(0, 0, position=(f32(-0.59), f32(0.42), f32(0.6), f32(1.0)))
+    a2 = v(-0.2, 0.8)
+    a3 = v(-0.3, 0.02)
+    cases.triangle((a0, a1, a2), 5, expect=(5, (4, 5, 5)), note="x 0.09 and -0.59, M 5")
+    cases.triangle((a3, a1, a0), 4, mode=1, expect=(4, (4, 4, 4)), note="x 0.09 and -0.59, M 4")
+
+    # Level 5 and level 3 on one edge with cap 3
+    b0 = v(0.3, 0.3)
+    b1 = v(0.82, 0.36)
+    b2 = v(0.55, 0.85)
+    b3 = v(0.52, -0.08)
+    cases.triangle((b0, b1, b2), 5, expect=(5, (3, 5, 5)), note="M 5 beside M 3")
+    cases.triangle((b0, b3, b1), 3, expect=(3, (3, 3, 3)), note="M 3 beside M 5")
+
+    # Shared vertex with w = +0
+    c0 = v(0, 0, position=(f32(0.2), f32(-0.3), f32(0.5), 0))
+    c1 = v(0.35, -0.62)
+    c2 = v(0.36, -0.613)
+    c3 = v(0.45, -0.55)
+    cases.triangle((c0, c1, c2), 2, caps=(2, 2, 1), expect=(2, (2, 1, 1)), note="w = 0, M 2")
+    cases.triangle((c1, c0, c3), 3, caps=(2, 3, 3), expect=(3, (2, 3, 3)), note="w = 0, M 3")
+
+    # Levels 0 to 2, and interior levels below the micromap level
+    cases.shape(-0.8, -0.85, (0.1, 0.1, 0.1), 0.3, 0, expect=(0, (0, 0, 0)), note="M 0")
+    cases.shape(-0.6, -0.85, (0.1, 0.12, 0.09), 1.1, 1, mode=0, expect=(1, (1, 1, 1)), note="M 1")
+    cases.shape(-0.4, -0.85, (0.1, 0.08, 0.11), 2.0, 2, mode=1, expect=(2, (2, 2, 2)), note="M 2")
+    cases.shape(-0.25, -0.85, (0.022, 0.024, 0.021), 0.4, 5, expect=(2, (2, 2, 2)), note="M 5, small")
+    cases.shape(-0.15, -0.85, (0.045, 0.05, 0.042), 2.4, 4, expect=(3, (3, 3, 3)), note="M 4, small")
+    cases.shape(-0.05, -0.85, (0.011, 0.012, 0.0115), 0.9, 3, expect=(1, (1, 1, 1)), note="M 3, small")
+
+    # Level 4 with an edge at level 0, and its neighbour on that edge
+    e0 = v(-0.70, -0.50)
+    e1 = v(-0.695, -0.50)
+    e2 = v(-0.6975, -0.40)
+    e3 = v(-0.6975, -0.60)
+    cases.triangle((e0, e1, e2), 4, expect=(4, (0, 4, 4)), note="L 4, edge at 0")
+    cases.triangle((e3, e1, e0), 4, expect=(4, (4, 0, 4)), note="L 4, edge at 0, neighbour")
+
+    # Level 5 with edges at 0 and 1 from the caps of its neighbours
+    f0 = v(-0.9, 0.1)
+    f1 = v(-0.55, 0.05)
+    f2 = v(-0.75, 0.45)
+    f3 = v(-0.7, -0.2)
+    f4 = v(-0.45, 0.4)
+    cases.triangle((f0, f1, f2), 5, expect=(5, (0, 1, 5)), note="L 5, edges at 0 and 1")
+    cases.triangle((f1, f0, f3), 0, expect=(0, (0, 0, 0)), note="M 0 neighbour")
+    cases.triangle((f4, f2, f1), 1, expect=(1, (1, 1, 1)), note="M 1 neighbour")
+
+    # One edge in the same direction in both triangles
+    g0 = v(0.6, -0.3)
+    g1 = v(0.65, -0.32)
+    g2 = v(0.62, -0.26)
+    g3 = v(0.63, -0.36)
+    cases.triangle((g0, g1, g2), 3, expect=(3, (2, 3, 3)), note="same direction, M 3")
+    cases.triangle((g0, g1, g3), 2, expect=(2, (2, 2, 2)), note="same direction, M 2")
+
+    # Edge at 1 below level 4 and level 5
+    h0 = v(0.7, 0.0)
+    h1 = v(0.711, 0.0)
+    h2 = v(0.705, 0.1)
+    h3 = v(0.705, -0.22)
+    cases.triangle((h0, h1, h2), 4, expect=(4, (1, 4, 4)), note="L 4, edge at 1")
+    cases.triangle((h1, h0, h3), 5, expect=(5, (1, 5, 5)), note="L 5, edge at 1")
+
+    # Cap at L - 3, subnormal inputs and signed zeros
+    tiny = 1.0e-40
+    k0 = v(0, 0, position=(f32(tiny), f32(-0.1), 0x80000000, f32(1.0)),
+           direction=(f16(3.0e-6), 0x8000, f16(0.5), f16(-2.0e-6)))
+    k1 = v(0.12, -0.05)
+    k2 = v(0.02, 0.02, direction=(0x0001, f16(-0.75), 0x8000, 0))
+    cases.triangle((k0, k1, k2), 4, caps=(1, 4, 4), expect=(4, (1, 4, 4)), note="cap 1, subnormals")
+
+    # Overflow in both modes
+    cases.shape(0.3, -0.85, (0.05, 0.045, 0.048), 0.7, 3, mode=1, expect=(3, (3, 3, 3)), note="M 3, clamp")
+    cases.shape(0.45, -0.85, (0.04, 0.045, 0.05), 1.9, 5, mode=0, expect=(3, (3, 3, 3)), note="M 5, wrap")
+    cases.expected_status = 4
+    return cases
+
+
+def stitch():
+    cases = CaseSet("stitch", 103)
+    v = cases.vertex
+
+    # Level 4 with one edge at level 0
+    a0 = v(-0.6, -0.2)
+    a1 = v(-0.594, -0.2)
+    a2 = v(-0.597, -0.1)
+    a3 = v(-0.597, -0.3)
+    cases.triangle((a0, a1, a2), 4, expect=(4, (0, 4, 4)), note="L 4, edge at 0")
+    cases.triangle((a1, a0, a3), 4, expect=(4, (0, 4, 4)), note="neighbour")
+
+    # Level 5 with edges at 0 and 1
+    b0 = v(-0.3, 0.2)
+    b1 = v(-0.295, 0.2)
+    b2 = v(-0.2, 0.6)
+    b3 = v(-0.2975, -0.1)
+    b4 = v(0.1, 0.5)
+    cases.triangle((b0, b1, b2), 5, expect=(5, (0, 1, 5)), note="L 5, edges at 0 and 1")
+    cases.triangle((b1, b0, b3), 5, expect=(5, (0, 5, 5)), note="neighbour on edge 0")
+    cases.triangle((b2, b1, b4), 1, expect=(1, (1, 1, 1)), note="neighbour on edge 1")
+
+    # Micromap level 5 with all edges at level 0, and a neighbour
+    c0 = v(0.4, -0.5)
+    c1 = v(0.405, -0.5)
+    c2 = v(0.4025, -0.496)
+    c3 = v(0.4025, -0.8)
+    cases.triangle((c0, c1, c2), 5, expect=(0, (0, 0, 0)), note="M 5, all edges at 0")
+    cases.triangle((c1, c0, c3), 5, expect=(5, (0, 5, 5)), note="neighbour")
+
+    # Level 5 with two edges at 0
+    d0 = v(0.3, 0.1)
+    d1 = v(0.8, 0.15)
+    d2 = v(0.5, 0.6)
+    d3 = v(0.6, -0.15)
+    d4 = v(0.8, 0.5)
+    cases.triangle((d0, d1, d2), 5, expect=(5, (0, 0, 5)), note="L 5, two edges at 0")
+    cases.triangle((d1, d0, d3), 0, expect=(0, (0, 0, 0)), note="neighbour on edge 0")
+    cases.triangle((d2, d1, d4), 0, expect=(0, (0, 0, 0)), note="neighbour on edge 1")
+    cases.expected_status = 0
+    return cases
+
+
+def errors():
+    cases = CaseSet("errors", 104)
+    v = cases.vertex
+
+    # Block format against micromap level
+    cases.shape(-0.6, -0.6, (0.1, 0.09, 0.11), 0.2, 4, fmt=0, expect=(4, (4, 4, 4)), note="64-byte block, M 4")
+    cases.shape(-0.3, -0.6, (0.025, 0.022, 0.02), 1.2, 2, fmt=1, expect=(2, (2, 2, 2)), note="128-byte block, M 2")
+
+    # Invalid vertices
+    def bad(position, caps, expect, note, corner=1):
+        ids = [v(0.0, 0.0), v(0.1, 0.0), v(0.05, 0.09)]
+        ids[corner] = v(0, 0, position=position)
+        cases.triangle(ids, 3, caps=caps, expect=expect, note=note)
+
+    bad((f32(-0.1), f32(0.2), f32(-0.5), f32(-1.0)), (2, 1, 3), (3, (2, 1, 3)), "w < 0")
+    bad((f32(0.1), f32(0.2), f32(0.5), 0), (1, 2, 3), (3, (1, 2, 3)), "w = +0", corner=2)
+    bad((f32(0.1), 0x7FA12345, f32(0.5), f32(1.0)), (2, 2, 2), (2, (2, 2, 2)), "NaN y", corner=0)
+    bad((0xFF800000, f32(0.2), f32(0.5), f32(1.0)), (1, 1, 2), (2, (1, 1, 2)), "infinite x")
+    bad((f32(0.1), f32(0.2), f32(0.5), 0x00000005), (2, 1, 1), (2, (2, 1, 1)), "subnormal w", corner=2)
+
+    # Caps and micromap levels out of range
+    cases.shape(0.3, 0.3, (0.1, 0.1, 0.1), 0.5, 2, caps=(3, 2, 7), expect=(2, (2, 2, 2)), note="caps above M")
+    cases.shape(0.5, 0.3, (0.1, 0.1, 0.1), 1.5, 6, fmt=1, caps=(2, 1, 2), expect=(2, (2, 1, 2)), note="M 6")
+    cases.shape(0.7, 0.3, (0.045, 0.045, 0.045), 2.5, 7, fmt=1, caps=(1, 5, 1), expect=(3, (1, 3, 1)), note="M 7")
+    cases.expected_status = 7
+    return cases
+
+
+def alt():
+    cases = CaseSet("alt", 105, ALT_TARGET)
+
+    # Edge lengths that give levels 1 to 5 against a target of 2^-10
+    cases.shape(-0.8, -0.8, (0.045, 0.042, 0.048), 0.2, 5, expect=(1, (1, 1, 1)), note="M 5")
+    cases.shape(-0.6, -0.7, (0.09, 0.085, 0.1), 1.0, 5, expect=(2, (2, 2, 2)), note="M 5")
+    a0 = cases.vertex(-0.2, -0.2)
+    a1 = cases.vertex(-0.02, -0.21)
+    a2 = cases.vertex(-0.1, -0.04)
+    a3 = cases.vertex(-0.08, -0.4)
+    cases.triangle((a0, a1, a2), 4, expect=(3, (3, 3, 3)), note="M 4")
+    cases.shape(0.4, -0.5, (0.35, 0.38, 0.33), 2.0, 5, expect=(4, (4, 4, 4)), note="M 5")
+    cases.shape(0.2, 0.4, (0.7, 0.65, 0.6), 0.4, 5, expect=(5, (5, 5, 5)), note="M 5")
+    cases.triangle((a0, a3, a1), 3, expect=(3, (3, 3, 3)), note="M 3 neighbour")
+    cases.expected_status = 0
+    return cases
+
+
+SETS = [workload, mixed, stitch, errors, alt]
+
+
+def corner_rounding_note(cases):
+    first = cases.vertices[0].position[0]
+    second = cases.vertices[1].position[0]
+    naive = model.fma_bits(model.FP32, f32(1.0), model.subtract(model.FP32, second, first), first)
+    return first, second, naive
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the case sets of tests/cases from the reference model.")
+    parser.add_argument("--out", default=CASES, help="output directory (default: tests/cases)")
+    parser.add_argument("sets", nargs="*", help="sets to write (default: all)")
+    args = parser.parse_args(argv)
+
+    os.makedirs(args.out, exist_ok=True)
+    failed = False
+    for make in SETS:
+        if args.sets and make.__name__ not in args.sets:
+            continue
+        cases = make()
+        print("%s: building %d base triangles" % (cases.name, len(cases.triangles)))
+        cases.build()
+        problems = cases.check()
+        for row in cases.summary():
+            print(row)
+        if cases.name == "mixed":
+            first, second, naive = corner_rounding_note(cases)
+            print("%s: x %08x + (%08x - %08x) = %08x, against %08x (%r against %r)"
+                  % (cases.name, first, second, first, naive, second, value32(naive), value32(second)))
+            if naive == second:
+                problems.append("the corner-rounding pair rounds back to its end point")
+        if cases.name == "alt":
+            default_levels = [model.Tessellation(cases.bt_beats[3 * n:3 * n + 3], cases.blocks[n]).level
+                              for n in range(len(cases.triangles))]
+            alt_levels = [result.level for result in cases.results]
+            print("%s: levels %s, with the default target %s" % (cases.name, alt_levels, default_levels))
+            if alt_levels == default_levels:
+                problems.append("the alternative target gives the default levels")
+        for problem in problems:
+            print("%s: %s" % (cases.name, problem))
+        if problems:
+            failed = True
+            print("%s: FAIL, files not written" % cases.name)
+            continue
+        config = cases.write(args.out)
+        print("%s: %d base triangles, %d block beats, %d micro-triangles, status %d, %d shared vertices"
+              % (cases.name, config[1], config[2], config[3], config[4], config[5]))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
