@@ -1,0 +1,153 @@
+Project checks
+==============
+
+Four targets of the specification are not measured by the sign-off command:
+a four-state simulation in which no control output is unknown after reset, a
+scan shift through every chain, the SLVT share of the cells, and the clock
+insertion delay and skew. Each has a script of its own and a make target,
+defined in ``tools/checks.mk``. You run them from the project root:
+
+.. code-block:: sh
+
+   make four-state
+   make scan-shift
+   make slvt
+   make clock-check
+
+Every check prints its progress as it runs and ends on a verdict. It exits
+non-zero when the design misses the bar, and also when it cannot run: a
+missing or unreadable input, a simulation that stops early, or a report
+section that is not found all count as failures. Logs and generated files
+are written to ``build/checks/``.
+
+=============  =======================================  ===========================================
+target         reads                                    bar
+=============  =======================================  ===========================================
+four-state     RTL, ``tests/models``, ``tests/cases``   no control output unknown after reset, no
+                                                        data output unknown while its valid is high
+scan-shift     stitched netlist (``build/dmt/final.v``  every chain shows the shifted pattern at
+               or ``place.v``), Liberty at SS          ``scan_out`` after exactly its length
+slvt           layout (``build/dmt/final.def`` or       SLVT at most 28% of cells
+               ``place.def``)
+clock-check    final netlist, SPEF, ``constraints/      insertion delay at most 350 ps and skew at
+               func.sdc``, Liberty at SS                most 80 ps
+=============  =======================================  ===========================================
+
+You can point a check at another input with a make variable, for example
+``make slvt SLVT_DESIGN=build/dmt/place.def`` or ``make scan-shift
+SCAN_NETLIST=...``.
+
+Four-state simulation
+---------------------
+
+``tests/four_state_tb.sv`` runs the RTL of ``dmt`` in the four-state
+simulator with the kit-cell and SRAM models in ``tests/models``. Every input
+is driven to a known value from time zero, and both resets are held low for
+ten ``ring_clk`` cycles while both clocks run. The resets are then released
+away from the clock edges. After each clock has run eight more cycles, the
+bench samples the outputs on every falling edge of their clock:
+
+- ``bt_ready``, ``cb_ready``, ``vtx0_valid``, ``vtx1_valid``,
+  ``tri0_valid``, ``tri1_valid`` and ``scan_out`` on ``clk``,
+- ``ring_out_valid`` on ``ring_clk``,
+- ``vtx0_data``, ``vtx1_data``, ``tri0_data``, ``tri1_data`` and
+  ``ring_out_data`` only in cycles in which their valid is high.
+
+One read of ``ID`` is sent through the ring node, and then the first three
+base triangles of the ``mixed`` set with their blocks are streamed while
+primitive setup returns every credit in the next cycle. You can choose other
+triangles with ``FOUR_STATE_SET`` and ``FOUR_STATE_TRIANGLES``. The run
+passes only when no value checked is X or Z and every base triangle has sent
+its last micro-triangle within 20,000 cycles. It prints the first ten
+unknown values with their signal and cycle, and ends on ``FOUR-STATE PASS``
+or ``FOUR-STATE FAIL``.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` traces the eight chains in the flat netlist. It
+reads the functions of the cells from the kit's Liberty at SS and holds
+``scan_en``, ``rst_n`` and ``ring_rst_n`` at 1, as in shift mode. From
+``scan_in[n]`` it follows every path that the value can pass with the other
+inputs at those levels, so it passes buffers, inverters and the scan mux of
+the reset synchronizers, but not the functional logic. A flop or latch is
+the next stage when its stored value follows the input. The chain must reach
+exactly one next stage each time, never the same stage twice, and end at
+``scan_out[n]``. The script prints each chain's length in flops, its lockup
+latches, its clock domains and whether it inverts. The ASAP7 scan flop
+(SDFHx1 and its sizes) has only a QN output, so every flop inverts and a
+chain of odd length inverts the pattern.
+
+The script also writes Verilog models of every cell in the netlist from the
+same Liberty functions. A clock gate's statetable is modelled by the sum of
+all its prime implicants, so that an unknown functional enable does not make
+the gated clock unknown while ``SE`` is high. The SRAMs take their models from
+``tests/models``.
+
+``tests/scan_shift_tb.sv`` then runs the netlist in the four-state simulator
+from unknown flop states, with both clocks at 10 ns from one source,
+``scan_en`` high and both resets high. Each ``scan_in`` is driven with its
+own pseudo-random sequence for the longest chain plus 256 cycles. The bench
+compares every ``scan_out`` with its input delayed by the chain's length and
+inverted where the tracer says so. A chain that fails is searched for the
+delay and polarity at which it does match, which the bench prints. The run
+ends on ``SCAN PASS`` or ``SCAN FAIL``.
+
+SLVT share
+----------
+
+``scripts/check_slvt.py`` counts the instances of a DEF (the ``COMPONENTS``
+section) or of a flat Verilog netlist by the threshold voltage in the cell
+name. Fill, tap and decap cells are left out. Macros have no threshold
+voltage and are listed apart. The share is SLVT cells over all standard
+cells, and the check fails above 28%. A DEF whose component count differs
+from the number of components read, or a netlist statement that cannot be
+read, fails the check.
+
+Clock insertion delay and skew
+------------------------------
+
+``scripts/check_clock.tcl`` is OpenROAD Tcl and runs in the place-and-route
+tool named in ``tools/README.rst``. It reads the SS Liberty of the three Vts
+and of the SRAMs, the final netlist (or a DEF), the SPEF at SS and
+``constraints/func.sdc``, and propagates the clocks. The SPEF is the one the
+sign-off command extracted (``build/signoff/dmt/parasitics/``) when it
+exists, with the netlist of the same run, and otherwise the flow's own. The
+check fails when any net of the clock network has no parasitics.
+
+The latency of a sink is the late arrival of the rising clock edge at its
+clock pin, minus the arrival at the ``clk`` port, with the derates that the
+SDC sets. Sinks are the clock pins of every register and latch clocked by
+``clk``. The SRAM clock pins are listed apart, each with its offset from the
+mean register latency.
+
+===============  ==============================================  ======
+figure           definition                                      bar
+===============  ==============================================  ======
+insertion delay  largest latency over registers and SRAMs         350 ps
+skew             largest minus smallest latency over registers   80 ps
+===============  ==============================================  ======
+
+The script prints both figures with the earliest and latest register, and
+ends on ``clock: PASS`` or on a ``clock: FAIL`` line for each bar missed.
+
+Seen to fail
+------------
+
+Each check was run once on an input made bad on purpose, and failed as it
+should:
+
+=============  ==========================================================  ============================================
+check          bad input                                                   result
+=============  ==========================================================  ============================================
+four-state     RTL copy in which a credit counter of the assembler has     ``tri0_valid`` and ``tri1_valid`` unknown,
+               no reset                                                    no base triangle finished
+scan-shift     placed netlist with one scan input tied to 0                the tracer stops: chain 2 reaches nothing
+scan-shift     placed netlist with the test enable of one lane clock gate  all eight chains miss the pattern
+               tied to 0
+scan-shift     correct netlist, chain 3 given as one flop shorter          chain 3 fails and is found at its real delay
+slvt           DEF with every RVT cell renamed to SLVT                     SLVT 73.1%, fails
+slvt           DEF with one component line removed                         component count differs, fails
+clock-check    SPEF without the clock nets                                 two clock nets without parasitics, fails
+clock-check    SPEF with the clock wires' resistance raised 400 times      insertion delay and skew above the bars
+=============  ==========================================================  ============================================
