@@ -1,0 +1,97 @@
+{
+  "top": "dmt",
+  "files": [
+    "rtl/dmt.v",
+    "rtl/dmt_assembler.v",
+    "rtl/dmt_assembler_cells.v",
+    "rtl/dmt_assembler_port.v",
+    "rtl/dmt_clock_gate.v",
+    "rtl/dmt_decoder.v",
+    "rtl/dmt_decoder_fetch.v",
+    "rtl/dmt_decoder_field.v",
+    "rtl/dmt_decoder_pack.v",
+    "rtl/dmt_decoder_predict.v",
+    "rtl/dmt_decoder_queue.v",
+    "rtl/dmt_fma.v",
+    "rtl/dmt_height_store.v",
+    "rtl/dmt_lane.v",
+    "rtl/dmt_reset_sync.v",
+    "rtl/dmt_ring.v",
+    "rtl/dmt_setup.v",
+    "rtl/dmt_setup_bank.v",
+    "rtl/dmt_setup_level.v",
+    "rtl/dmt_setup_seed.v",
+    "rtl/dmt_sram_128x64.v",
+    "rtl/dmt_sram_256x128.v",
+    "rtl/dmt_sync.v",
+    "rtl/dmt_walker.v",
+    "rtl/dmt_walker_snap.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dmt_tb",
+    "files": [
+      "tests/models/asap7_cells.v",
+      "tests/models/fakeram7_128x64.v",
+      "tests/models/fakeram_256x128.v",
+      "tests/tb_pkg.sv",
+      "tests/tb_prim_setup.sv",
+      "tests/tb_ring_agent.sv",
+      "tests/dmt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dmt_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

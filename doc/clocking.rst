@@ -1,0 +1,118 @@
+Clocks and resets
+=================
+
+The tessellator has two clocks that have no phase relation in functional
+mode. ``clk`` runs every unit but the ring node, and ``ring_clk`` runs the
+ring node and its registers. Each clock has its own active-low reset pin.
+
+==============  ==========  ==========  =======================================
+clock           func        shift       registers
+==============  ==========  ==========  =======================================
+``clk``         943 ps      10 ns       every unit, the core side of the ring
+                                        node, the SRAMs
+``ring_clk``    4 ns        10 ns       the ring node and its registers
+==============  ==========  ==========  =======================================
+
+Both clocks have an uncertainty of 28 ps for setup and 8 ps for hold. Clock
+gates are placed only through ``dmt_clock_gate``, whose test enable is tied
+to ``scan_en`` so that every register is clocked in shift.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each enters a
+``dmt_reset_sync``, which asserts its output at once and releases it on the
+second rising edge of its own clock after the pin rises. Every flip-flop of
+a domain resets synchronously from that output, or has no reset when it
+holds only data. The two synchronizers are the only cells with an
+asynchronous input.
+
+Each synchronizer is built from two ``DFFASRHQNx1_ASAP7_75t_L`` cells with a
+scan mux ahead of the first, and heads a scan chain (chain 0 for ``clk`` and
+chain 1 for ``ring_clk``). The first cell is preset and the second cleared
+while the pin is low, so the first cell's QN drives the second cell's D with
+no logic between them.
+
+Crossings
+---------
+
+All signals that pass between the domains belong to the ring node.
+
+======================  =============  ============================================
+scheme                  direction      signals
+======================  =============  ============================================
+two-flop synchronizer   ring to core   ``request``, ``flushing``
+two-flop synchronizer   core to ring   ``acknowledge``, ``flush_acknowledge``,
+                                       ``loaded``, ``status``
+held data               ring to core   ``hold``, captured through a clock gate that
+                                       the synchronized ``request`` enables
+reset synchronizer      pin to domain  ``rst_n``, ``ring_rst_n``
+======================  =============  ============================================
+
+Each path between the domains, and each path from a reset pin, has a maximum
+delay of 943 ps that ignores clock latency, and no hold check. The bound
+keeps ``hold`` ahead of its capture. ``request`` and ``hold`` leave the ring
+registers on the same edge. The core samples ``request`` at the earliest on
+the edge after it arrives, and captures two edges later, so ``hold`` has at
+least two core periods less the request delay to settle. With both delays
+at most one period, ``hold`` is settled at least one period before the
+capture. The same bound keeps the core-to-ring signals inside one
+``ring_clk`` cycle, so ``STATUS`` is seen two or three ring cycles after it
+is set.
+
+Modes
+-----
+
+=========  ==============================  ===========================================
+mode       constraints                     case analysis
+=========  ==============================  ===========================================
+func       ``constraints/func.sdc``        ``scan_en`` low
+shift      ``constraints/shift.sdc``       ``scan_en`` high, ``rst_n`` and
+                                           ``ring_rst_n`` high
+=========  ==============================  ===========================================
+
+In shift the two clocks come from the tester in phase, so the paths between
+them are timed as synchronous paths at 10 ns. Chain 1 starts in the ring
+domain and passes into the core domain through a lockup latch. Every chain
+ends in the core domain, so every ``scan_out`` bit is timed against ``clk``,
+and ``scan_in[1]`` against ``ring_clk``.
+
+Port budgets
+------------
+
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+External delays count from the mean clock arrival at the registers, which
+the constraints take from ``at_mean_arrival`` once the tree is built, and
+the minimum delays are 0.
+
+==========================================  ==========  =======  ========
+ports                                       clock       delay    inside
+==========================================  ==========  =======  ========
+``bt_valid``, ``bt_data``, ``bt_ready``     clk         420 ps   495 ps
+``cb_valid``, ``cb_data``, ``cb_ready``     clk         500 ps   415 ps
+``vtx*``, ``tri*`` and their credits        clk         380 ps   535 ps
+``scan_en``, ``scan_in``                    clk         500 ps   415 ps
+``scan_out``                                clk         420 ps   495 ps
+``ring_in_*``, ``ring_out_*``               ring_clk    1600 ps  2372 ps
+==========================================  ==========  =======  ========
+
+The time inside the block is the period less the external delay and the
+setup uncertainty (943 - 420 - 28 = 495 ps for ``bt_``). Every data input
+goes straight into a flip-flop and every output comes straight from one, so
+this time holds only a port buffer, the wire to the pin and the register's
+own setup or clock-to-output. A ready output is budgeted like the inputs of
+its stream, because the front end uses it in the same cycle. In shift every
+port has 4 ns outside the block at 10 ns.
+
+The SRAMs have only a typical view, so their cells are derated by 10% early
+and late, against 5% for every other cell and for nets.
+
+Power feed points
+-----------------
+
+The M9 straps are the supply pins of the block. For the static drop the
+grid above is represented by feed points on one M9 strap in four of each
+net (43.2 um apart) and every 40 um along the straps. Their coordinates are
+given under ``[power]`` in ``signoff/dmt.toml``. They follow the strap
+positions of the power grid script over the core of the first synthesis, so
+they must move with the straps when the core size changes.
