@@ -46,8 +46,9 @@ port              dir   width  edge   meaning
 
 A handshake transfers a beat in every rising edge of ``clk`` at which both
 valid and ready are high. The front end must hold a beat and its valid until
-it is accepted. ``bt_ready`` and ``cb_ready`` are register outputs and do
-not depend on the valid of the same cycle.
+it is accepted. ``bt_ready`` and ``cb_ready`` are register outputs gated
+by the core's synchronized reset, so they fall as soon as ``rst_n`` is
+asserted. They do not depend on the valid of the same cycle.
 
 Parameters of ``dmt``:
 
@@ -376,6 +377,9 @@ three flits in consecutive cycles with ``ring_in_valid`` high: a header and
 then the low and high halves of a 32-bit data word. Every message leaves on
 ``ring_out`` exactly three ``ring_clk`` cycles after it came in, flit by
 flit. Messages may follow each other without a gap.
+``ring_out_data`` is zero in every cycle in which ``ring_out_valid`` is low.
+A message must not be broken by an idle cycle: the node takes the first
+valid flit after an idle cycle as a header.
 
 =========  =====================================================
 header     field
