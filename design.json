@@ -25,6 +25,7 @@
     "rtl/dmt_sram_256x128.v",
     "rtl/dmt_sync.v",
     "rtl/dmt_walker.v",
+    "rtl/dmt_walker_kind.v",
     "rtl/dmt_walker_snap.v"
   ],
   "inc": [],

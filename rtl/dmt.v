@@ -207,6 +207,126 @@ module dmt #(
   wire [TAG_W-1:0] lane_tag;
 
   // WALKER_ASSEMBLER_BEGIN
+  wire       fresh_take;
+  wire [6:0] fresh_sequence;
+  wire       resend_take;
+  wire [6:0] resend_sequence;
+  wire       resend_valid;
+  wire [5:0] resend_slot;
+  wire [8:0] resend_address;
+  wire [1:0] vertex_credit_ready;
+  wire [6:0] slot_floor;
+  wire [6:0] issue_floor;
+  wire       pass_valid;
+  wire       pass_ready;
+  wire [6:0] pass_base;
+  wire [1:0] pass_kind;
+  wire [1:0] pass_column;
+  wire [1:0] pass_row;
+  wire [1:0] pass_edge;
+  wire [2:0] pass_level;
+  wire [8:0] pass_edge_level;
+  wire [4:0] pass_tag;
+  wire       pass_last;
+
+  dmt_walker #(
+    .TAG_W (TAG_W)
+  ) u_walker (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .tri_valid           (tri_valid),
+    .tri_ready           (tri_ready),
+    .tri_bank            (tri_bank),
+    .tri_level           (tri_level),
+    .tri_edge_level      (tri_edge_level),
+    .tri_flip            (tri_flip),
+    .tri_tag             (tri_tag),
+    .bank_release        (bank_release),
+    .bank_release_id     (bank_release_id),
+    .hs_valid            (hs_valid),
+    .hs_ready            (hs_ready),
+    .hs_buf              (hs_buf),
+    .hs_release          (hs_release),
+    .hs_release_buf      (hs_release_buf),
+    .issue_valid         (issue_valid),
+    .issue_bank          (issue_bank),
+    .issue_kind          (issue_kind),
+    .issue_index         (issue_index),
+    .issue_u             (issue_u),
+    .issue_v             (issue_v),
+    .issue_level         (issue_level),
+    .issue_hbuf          (issue_hbuf),
+    .issue_hword         (issue_hword),
+    .issue_hpos          (issue_hpos),
+    .issue_tag           (issue_tag),
+    .resend_valid        (resend_valid),
+    .resend_slot         (resend_slot),
+    .resend_address      (resend_address),
+    .fresh_take          (fresh_take),
+    .fresh_sequence      (fresh_sequence),
+    .resend_take         (resend_take),
+    .resend_sequence     (resend_sequence),
+    .vertex_credit_ready (vertex_credit_ready),
+    .slot_floor          (slot_floor),
+    .issue_floor         (issue_floor),
+    .pass_valid          (pass_valid),
+    .pass_ready          (pass_ready),
+    .pass_base           (pass_base),
+    .pass_kind           (pass_kind),
+    .pass_column         (pass_column),
+    .pass_row            (pass_row),
+    .pass_edge           (pass_edge),
+    .pass_level          (pass_level),
+    .pass_edge_level     (pass_edge_level),
+    .pass_tag            (pass_tag),
+    .pass_last           (pass_last)
+  );
+
+  dmt_assembler #(
+    .CREDITS (CREDITS),
+    .TAG_W   (TAG_W)
+  ) u_assembler (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .lane_valid          (lane_valid),
+    .lane_pos            (lane_pos),
+    .lane_tag            (lane_tag),
+    .resend_valid        (resend_valid),
+    .resend_slot         (resend_slot),
+    .resend_address      (resend_address),
+    .fresh_take          (fresh_take),
+    .fresh_sequence      (fresh_sequence),
+    .resend_take         (resend_take),
+    .resend_sequence     (resend_sequence),
+    .vertex_credit_ready (vertex_credit_ready),
+    .slot_floor          (slot_floor),
+    .issue_floor         (issue_floor),
+    .pass_valid          (pass_valid),
+    .pass_ready          (pass_ready),
+    .pass_base           (pass_base),
+    .pass_kind           (pass_kind),
+    .pass_column         (pass_column),
+    .pass_row            (pass_row),
+    .pass_edge           (pass_edge),
+    .pass_level          (pass_level),
+    .pass_edge_level     (pass_edge_level),
+    .pass_tag            (pass_tag),
+    .pass_last           (pass_last),
+    .vtx0_valid          (vtx0_valid),
+    .vtx0_data           (vtx0_data),
+    .vtx0_credit         (vtx0_credit),
+    .vtx1_valid          (vtx1_valid),
+    .vtx1_data           (vtx1_data),
+    .vtx1_credit         (vtx1_credit),
+    .tri0_valid          (tri0_valid),
+    .tri0_data           (tri0_data),
+    .tri0_credit         (tri0_credit),
+    .tri1_valid          (tri1_valid),
+    .tri1_data           (tri1_data),
+    .tri1_credit         (tri1_credit)
+  );
   // WALKER_ASSEMBLER_END
 
   dmt_lane #(
