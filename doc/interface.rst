@@ -362,7 +362,9 @@ A vertex send and a triangle that names the same slot may leave in the
 same cycle, and primitive setup takes the vertex first. A slot is written
 again only after every triangle that names its earlier vertex has had its
 credit returned, since a returned triangle credit means primitive setup has
-read that triangle's slots. Vertex ports 0 and 1 never carry the same slot
+read that triangle's slots, and after the earlier vertex's own credit has
+returned, since a vertex that no triangle names may still wait in a vertex
+buffer. Vertex ports 0 and 1 never carry the same slot
 in one cycle.
 
 With one lane, fresh vertices leave on ``vtx0`` and vertices re-sent from

@@ -53,7 +53,8 @@ Setup to walker
 Setup owns two banks of lane constants. It fills a free bank, then offers the
 triangle on ``tri_valid`` with the bank number, the interior level, the three
 edge levels (edge k in bits [3k+2:3k]), the canonical-order flags and the tag.
-The walker takes it with ``tri_ready`` when it starts the triangle. After the
+The walker takes it with ``tri_ready`` one triangle ahead, into a
+one-entry hold, so that ``tri_ready`` comes from a register. After the
 last send of the triangle has passed the last lane stage that reads
 constants, the walker pulses ``bank_release`` with the bank number, and setup
 may fill that bank again. Setup also sends the interior and micromap levels

@@ -896,7 +896,9 @@ module dmt_setup (
     .constants (const_bank1)
   );
 
-  assign bt_ready = bt_ready_q;
+  // Clear bt_ready with the reset itself, because the reset is asserted
+  // between edges and the register would stay high until the next one.
+  assign bt_ready = bt_ready_q & rst_n;
   assign lvl_valid = lvl_valid_q;
   assign lvl_interior = lvl_interior_q;
   assign lvl_micromap = lvl_micromap_q;
