@@ -70,7 +70,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=stitch",
+      "+test=errors",
+      "+test=stress",
+      "+test=stress +seed=2",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_traffic",
+      "+test=reset_races"
     ],
     "timescale": "1ns/1ps"
   },
