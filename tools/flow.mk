@@ -1,0 +1,180 @@
+# Flow targets
+
+DMT_BUILD    ?= build/dmt
+DMT_RTL      ?= $(sort $(wildcard rtl/*.v))
+DMT_SDC      ?= constraints/func.sdc
+FLOW_CPUS    ?= 0-7
+FLOW_THREADS ?= 8
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+EQCHECK  ?= eqcheck
+OPENROAD ?= openroad
+SIGNOFF  ?= signoff
+
+DMT_ABS   := $(abspath $(DMT_BUILD))
+DMT_FLOW  := $(abspath flow/config.mk)
+DMT_STAMP := $(DMT_BUILD)/stamps
+DMT_REPORTS := $(DMT_ABS)/reports
+DMT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+DMT_TIMES := $(DMT_BUILD)/stage_times.txt
+
+# the stock flow on the router, with the project's hooks
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(DMT_FLOW) DMT_BUILD=$(DMT_ABS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  SDC_FILE=$(abspath $(DMT_SDC)) SYNTH_NETLIST_FILES=$(DMT_ABS)/synth.v \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*' \
+  DMT_REPORTS=$(DMT_REPORTS)
+ORFS_RESULTS = $(DMT_ABS)/flow/results/asap7/dmt/base
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Each stage reruns when the hash of its inputs' contents changes, not their dates: the hash
+# file is written only when it differs, so make sees a new date only then.
+define stage_hash
+@mkdir -p $(DMT_STAMP) $(DMT_REPORTS)
+@new=$$( { echo $(1); cat $(1); } | sha256sum | cut -c1-64 ); \
+  if [ "$$new" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$new" > $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# time a stage into the run's table of stage times
+timed = start=$$(date +%s); $(1); status=$$?; \
+  echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(DMT_TIMES); exit $$status
+
+.PHONY: synth floorplan place cts route final picture eqcheck early check-floorplan FORCE
+
+# synthesis
+SYNTH_INPUTS = $(DMT_RTL) $(DMT_SDC) tools/synth.tcl
+synth: $(DMT_BUILD)/synth.v
+$(DMT_STAMP)/synth.hash: FORCE
+	$(call stage_hash,$(SYNTH_INPUTS))
+$(DMT_BUILD)/synth.v: $(DMT_STAMP)/synth.hash
+	@rm -rf $(DMT_BUILD)/synth && mkdir -p $(DMT_BUILD)/synth
+	@$(call timed,SYNTH_TOP=dmt SYNTH_OUT=$(DMT_ABS)/synth SYNTH_THREADS=$(FLOW_THREADS) \
+	  SYNTH_SOURCES="$(abspath $(DMT_RTL))" SYNTH_SDC=$(abspath $(DMT_SDC)) \
+	  taskset -c $(FLOW_CPUS) $(GATESYN) tools/synth.tcl > $(DMT_BUILD)/synth/synth.log 2>&1,synth)
+	@grep -E "FLOW-040|ERROR" $(DMT_BUILD)/synth/synth.log || true
+	cp $(DMT_BUILD)/synth/synth.v $@
+	@UNIT_NETLIST=$@ UNIT_REPORT=$(DMT_REPORTS)/synth_units.rst \
+	  $(OPENROAD) -exit -no_init -no_splash flow/unit_cells.tcl 2>&1 | grep "^units:"
+
+# floorplan: core size, pins, scan flops, macros, taps and power grid
+FLOORPLAN_INPUTS = $(DMT_BUILD)/synth.v $(DMT_SDC) flow/config.mk flow/core_size.tcl flow/post_floorplan.tcl \
+  flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+floorplan: $(DMT_STAMP)/floorplan.done
+$(DMT_STAMP)/floorplan.hash: FORCE $(DMT_BUILD)/synth.v
+	$(call stage_hash,$(FLOORPLAN_INPUTS))
+$(DMT_STAMP)/floorplan.done: $(DMT_STAMP)/floorplan.hash
+	@rm -f $@
+	@$(call timed,$(ORFS) do-yosys do-1_synth do-floorplan > $(DMT_BUILD)/floorplan.log 2>&1,floorplan)
+	@grep -hE "^core size|^macro:|^pins:|^scan:|^pdn:" $(DMT_ABS)/flow/logs/asap7/dmt/base/2_*.log || true
+	sha256sum $(ORFS_RESULTS)/2_floorplan.odb > $@
+
+# placement: global placement, lane cloning, scan stitching, repair, detailed placement and placed timing
+PLACE_INPUTS = $(DMT_STAMP)/floorplan.done flow/config.mk flow/post_global_place.tcl flow/lane_clone.tcl \
+  flow/scan_stitch.tcl flow/repair_limits.tcl flow/post_place_repair.tcl flow/report_place.tcl scripts/report_fanout.tcl
+place: $(DMT_STAMP)/place.done
+$(DMT_STAMP)/place.hash: FORCE $(DMT_STAMP)/floorplan.done
+	$(call stage_hash,$(PLACE_INPUTS))
+$(DMT_STAMP)/place.done: $(DMT_STAMP)/place.hash
+	@rm -f $@
+	@$(call timed,$(ORFS) do-place do-3_6_place_repair_timing > $(DMT_BUILD)/place.log 2>&1,place)
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
+	@grep -hE "^clone:|^scan:" $(DMT_ABS)/flow/logs/asap7/dmt/base/3_3_place_gp.log || true
+	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report \
+	  DMT_PLACE_DEF=$(DMT_ABS)/place.def DMT_PLACE_V=$(DMT_ABS)/place.v > $(DMT_BUILD)/place_report.log 2>&1,placed timing)
+	@grep -E "^place:" $(DMT_BUILD)/place_report.log
+	@! grep -E "WARNING STA-[0-9]+\] .*(not found|does nothing)" $(DMT_BUILD)/place_report.log || \
+	  { echo "place: FAIL constraints that match nothing"; exit 1; }
+	@FANOUT_DEF=$(ORFS_RESULTS)/3_3_place_gp_unstitched.def FANOUT_REPORT=$(DMT_REPORTS)/fanout_global_place.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/report_fanout.tcl 2>&1 | grep "^fanout:" || true
+	FANOUT_DEF=$(DMT_ABS)/place.def FANOUT_REPORT=$(DMT_REPORTS)/fanout_place.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/report_fanout.tcl
+	sha256sum $(ORFS_RESULTS)/3_place.odb > $@
+
+# equivalence of the placed netlist with the RTL, scan outputs removed and scan_en held low
+DMT_EQ = $(shell realpath -m $(DMT_BUILD))/eq
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(DMT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(DMT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(DMT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(DMT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(DMT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(DMT_LIB)/fakeram7_128x64.lib $(DMT_LIB)/fakeram_256x128.lib
+eqcheck: $(DMT_STAMP)/place.done
+	@rm -rf $(DMT_EQ) && mkdir -p $(DMT_EQ)/in $(DMT_EQ)/out
+	$(GATESYN) ref --top dmt $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(DMT_EQ)/in/ref.findings -o $(DMT_EQ)/in/ref.v $(abspath $(DMT_RTL)) > $(DMT_EQ)/out/ref.log 2>&1
+	cp $(DMT_BUILD)/place_noscan.v $(DMT_EQ)/in/place.v
+	cp -r $(DMT_BUILD)/synth/stages $(DMT_EQ)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/place.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'dmt'"; \
+	  echo "verilog_design2_top: 'dmt'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: settled"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "report_json: 'out/report.json'"; \
+	  echo "log_file: 'out/eqcheck.log'"; } > $(DMT_EQ)/job.yaml
+	@cd $(DMT_EQ) && $(call timed,taskset -c $(FLOW_CPUS) $(EQCHECK) --config job.yaml > out/run.log 2>&1,eqcheck)
+	@grep -i "verdict" $(DMT_EQ)/out/run.log
+
+# the sign-off command's early checks on the placed design
+early: $(DMT_STAMP)/place.done
+	$(SIGNOFF) run signoff/dmt.toml --early $(DMT_BUILD)/place.def
+
+# the floorplan and scan targets on the placed design
+check-floorplan: $(DMT_STAMP)/place.done
+	CHECK_DEF=$(DMT_BUILD)/place.def CHECK_NETLIST=$(DMT_BUILD)/synth.v \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# clock tree, with the SRAMs joined after it and repair against port budgets
+CTS_INPUTS = $(DMT_STAMP)/place.done flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/repair_limits.tcl
+cts: $(DMT_STAMP)/cts.done
+$(DMT_STAMP)/cts.hash: FORCE $(DMT_STAMP)/place.done
+	$(call stage_hash,$(CTS_INPUTS))
+$(DMT_STAMP)/cts.done: $(DMT_STAMP)/cts.hash
+	@rm -f $@
+	@$(call timed,$(ORFS) do-cts > $(DMT_BUILD)/cts.log 2>&1,cts)
+	@grep -hE "^cts:" $(DMT_ABS)/flow/logs/asap7/dmt/base/4_1_cts.log || true
+	sha256sum $(ORFS_RESULTS)/4_cts.odb > $@
+
+# global and detailed routing, fill
+ROUTE_INPUTS = $(DMT_STAMP)/cts.done flow/config.mk
+route: $(DMT_STAMP)/route.done
+$(DMT_STAMP)/route.hash: FORCE $(DMT_STAMP)/cts.done
+	$(call stage_hash,$(ROUTE_INPUTS))
+$(DMT_STAMP)/route.done: $(DMT_STAMP)/route.hash
+	@rm -f $@
+	@$(call timed,$(ORFS) do-route > $(DMT_BUILD)/route.log 2>&1,route)
+	sha256sum $(ORFS_RESULTS)/5_route.odb > $@
+
+# final report, netlist, DEF and the merged GDS
+FINAL_INPUTS = $(DMT_STAMP)/route.done flow/config.mk flow/pre_final_report.tcl flow/report_final.tcl
+final: $(DMT_STAMP)/final.done
+$(DMT_STAMP)/final.hash: FORCE $(DMT_STAMP)/route.done
+	$(call stage_hash,$(FINAL_INPUTS))
+$(DMT_STAMP)/final.done: $(DMT_STAMP)/final.hash
+	@rm -f $@
+	@$(call timed,$(ORFS) do-finish do-gds > $(DMT_BUILD)/final.log 2>&1,final)
+	cp $(ORFS_RESULTS)/6_final.def $(DMT_BUILD)/final.def
+	cp $(ORFS_RESULTS)/6_final.gds $(DMT_BUILD)/final.gds
+	cp $(ORFS_RESULTS)/6_final.v $(DMT_BUILD)/final.v
+	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final \
+	  > $(DMT_BUILD)/final_report.log 2>&1,final timing)
+	@grep -E "^final:|Percentage drop|Worstcase IR drop" $(DMT_BUILD)/final_report.log
+	sha256sum $(DMT_BUILD)/final.def > $@
+
+# a small picture of the layout, from the final DEF where there is one
+PICTURE_DEF = $(firstword $(wildcard $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
+picture:
+	@test -f $(PICTURE_DEF) || { echo "picture: no layout in $(DMT_BUILD)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=800 \
+	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
