@@ -1,0 +1,70 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set sliver $::env(MACRO_SLIVER_UM)
+set channel $::env(MACRO_CHANNEL_UM)
+
+# find the SRAMs by master, in name order
+proc macros_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -index 0 $found] {lindex $entry 1}]
+}
+set height_store [macros_of $block fakeram7_128x64]
+set boundary_store [macros_of $block fakeram_256x128]
+if {[llength $height_store] != 4 || [llength $boundary_store] != 2} {
+  utl::error FLW 903 "expected four fakeram7_128x64 and two fakeram_256x128"
+}
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+proc place_one {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  puts [format "macro: %s %s at %.3f %.3f" [$inst getName] $orientation $x $y]
+}
+
+# Stack the height store in the 25-35% band, pins mirrored to face the lane. Centre the column
+# when both gaps to the core edges stay wide routing channels, else abut the north edge.
+# Leave 2.16 um between the macros: abutted, the wire to the lowest pin of one macro comes
+# too close to the M4 obstruction of the macro below.
+set master [[lindex $height_store 0] getMaster]
+set width [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
+set stack_gap $::env(MACRO_STACK_GAP_UM)
+set column [expr {4 * $height + 3 * $stack_gap}]
+set x [snap [expr {$core_lx + 0.30 * $core_width - $width / 2}] 0.054]
+set gap [expr {($core_height - $column) / 2}]
+if {$gap >= $sliver} {
+  set y [expr {floor(($core_ly + $gap) / 2.16) * 2.16}]
+} else {
+  set y [expr {$core_uy - $column}]
+}
+foreach inst $height_store {
+  place_one $inst $x $y MY
+  set y [expr {$y + $height + $stack_gap}]
+}
+
+# Put the boundary store back to back against the north edge, the west macro facing the lane
+# and the east one facing the output registers across the channel.
+set master [[lindex $boundary_store 0] getMaster]
+set width [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
+set y [expr {$core_uy - $height}]
+set east_x [snap [expr {$core_ux - $channel - $width}] 0.054]
+set west_x [expr {$east_x - $width}]
+place_one [lindex $boundary_store 0] $west_x $y R0
+place_one [lindex $boundary_store 1] $east_x $y MY

@@ -1,0 +1,89 @@
+# After the clock tree
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# The trunk runs from each clock pin through single-load buffers to the first branch:
+# route it on M6 and M7 at double width and spacing.
+foreach port {clk ring_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set trunk {}
+  while {$net ne "NULL"} {
+    lappend trunk $net
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[output_iterm $inst] getNet]
+  }
+  foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  set_net_routing -layers M6-M7 [get_nets [lmap net $trunk {$net getName}]]
+  puts "cts: $port trunk of [llength $trunk] nets on M6-M7 at double width and spacing"
+}
+
+# the net at the head of a clock subtree: up through the tree's buffers and inverters
+proc subtree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Hang each SRAM clock pin on the register tree from a strong leaf buffer of its own,
+# fed from the leaf net of the nearest register in the subtree that the pin left.
+set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
+foreach entry $::dmt_sram_clocks {
+  lassign $entry inst_name root_name
+  set sram [$block findInst $inst_name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] ok px py
+  set best NULL
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best ne "NULL" && $distance >= $best_distance} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[[subtree_root $clock_net] getName] ne $root_name} continue
+    set best $clock_net
+    set best_distance $distance
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 909 "no register on $root_name near $inst_name"
+  }
+  set buffer [odb::dbInst_create $block $leaf_master "${inst_name}_clock_buffer"]
+  set leaf [odb::dbNet_create $block "${inst_name}_clock"]
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  puts "cts: $inst_name clocked from [$best getName] through its own buffer"
+}
+global_connect
+
+# time port budgets against the built tree, then repair and legalize
+set ::clock_tree_built 1
+read_sdc $::env(DMT_SDC_PATH)
+source $::env(DMT_FLOW_DIR)/repair_limits.tcl
+estimate_parasitics -placement
+repair_design
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
