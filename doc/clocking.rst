@@ -111,8 +111,10 @@ Power feed points
 -----------------
 
 The M9 straps are the supply pins of the block. For the static drop the
-grid above is represented by feed points on one M9 strap in four of each
-net (43.2 um apart) and every 40 um along the straps. Their coordinates are
-given under ``[power]`` in ``signoff/dmt.toml``. They follow the strap
-positions of the power grid script over the core of the first synthesis, so
-they must move with the straps when the core size changes.
+cluster grid above is represented by feed points on every fourth M9 strap
+of each net, 21.6 um apart, and every 21.6 um along the straps: 60 points a
+net over the 202 by 126 um core. Their coordinates are given under
+``[power]`` in ``signoff/dmt.toml``. They follow the strap positions of the
+power grid script (VDD straps centred at x = 5.46 + 5.4k um, VSS at
+8.16 + 5.4k um), so they must move with the straps when the core size
+changes.

@@ -71,19 +71,22 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where chain 1 passes from the ring clock to the core clock"
 
-# Feed points stand for the cluster grid above the block: one on every fourth
-# M9 strap of each net (43.2 um apart) and every 40 um along it, over the core
-# of the first synthesis (about 232 by 145 um).
+# Feed points stand for the cluster grid above the block: one on every
+# fourth M9 strap of each net (21.6 um apart) and every 21.6 um along it.
 [power]
 sources.VDD = [
-  ["M9", 5.46, 20.0], ["M9", 48.66, 20.0], ["M9", 91.86, 20.0], ["M9", 135.06, 20.0], ["M9", 178.26, 20.0], ["M9", 221.46, 20.0],
-  ["M9", 5.46, 60.0], ["M9", 48.66, 60.0], ["M9", 91.86, 60.0], ["M9", 135.06, 60.0], ["M9", 178.26, 60.0], ["M9", 221.46, 60.0],
-  ["M9", 5.46, 100.0], ["M9", 48.66, 100.0], ["M9", 91.86, 100.0], ["M9", 135.06, 100.0], ["M9", 178.26, 100.0], ["M9", 221.46, 100.0],
-  ["M9", 5.46, 140.0], ["M9", 48.66, 140.0], ["M9", 91.86, 140.0], ["M9", 135.06, 140.0], ["M9", 178.26, 140.0], ["M9", 221.46, 140.0],
+  ["M9", 5.46, 10.8], ["M9", 27.06, 10.8], ["M9", 48.66, 10.8], ["M9", 70.26, 10.8], ["M9", 91.86, 10.8], ["M9", 113.46, 10.8], ["M9", 135.06, 10.8], ["M9", 156.66, 10.8], ["M9", 178.26, 10.8], ["M9", 199.86, 10.8],
+  ["M9", 5.46, 32.4], ["M9", 27.06, 32.4], ["M9", 48.66, 32.4], ["M9", 70.26, 32.4], ["M9", 91.86, 32.4], ["M9", 113.46, 32.4], ["M9", 135.06, 32.4], ["M9", 156.66, 32.4], ["M9", 178.26, 32.4], ["M9", 199.86, 32.4],
+  ["M9", 5.46, 54.0], ["M9", 27.06, 54.0], ["M9", 48.66, 54.0], ["M9", 70.26, 54.0], ["M9", 91.86, 54.0], ["M9", 113.46, 54.0], ["M9", 135.06, 54.0], ["M9", 156.66, 54.0], ["M9", 178.26, 54.0], ["M9", 199.86, 54.0],
+  ["M9", 5.46, 75.6], ["M9", 27.06, 75.6], ["M9", 48.66, 75.6], ["M9", 70.26, 75.6], ["M9", 91.86, 75.6], ["M9", 113.46, 75.6], ["M9", 135.06, 75.6], ["M9", 156.66, 75.6], ["M9", 178.26, 75.6], ["M9", 199.86, 75.6],
+  ["M9", 5.46, 97.2], ["M9", 27.06, 97.2], ["M9", 48.66, 97.2], ["M9", 70.26, 97.2], ["M9", 91.86, 97.2], ["M9", 113.46, 97.2], ["M9", 135.06, 97.2], ["M9", 156.66, 97.2], ["M9", 178.26, 97.2], ["M9", 199.86, 97.2],
+  ["M9", 5.46, 118.8], ["M9", 27.06, 118.8], ["M9", 48.66, 118.8], ["M9", 70.26, 118.8], ["M9", 91.86, 118.8], ["M9", 113.46, 118.8], ["M9", 135.06, 118.8], ["M9", 156.66, 118.8], ["M9", 178.26, 118.8], ["M9", 199.86, 118.8],
 ]
 sources.VSS = [
-  ["M9", 10.86, 20.0], ["M9", 54.06, 20.0], ["M9", 97.26, 20.0], ["M9", 140.46, 20.0], ["M9", 183.66, 20.0], ["M9", 226.86, 20.0],
-  ["M9", 10.86, 60.0], ["M9", 54.06, 60.0], ["M9", 97.26, 60.0], ["M9", 140.46, 60.0], ["M9", 183.66, 60.0], ["M9", 226.86, 60.0],
-  ["M9", 10.86, 100.0], ["M9", 54.06, 100.0], ["M9", 97.26, 100.0], ["M9", 140.46, 100.0], ["M9", 183.66, 100.0], ["M9", 226.86, 100.0],
-  ["M9", 10.86, 140.0], ["M9", 54.06, 140.0], ["M9", 97.26, 140.0], ["M9", 140.46, 140.0], ["M9", 183.66, 140.0], ["M9", 226.86, 140.0],
+  ["M9", 8.16, 10.8], ["M9", 29.76, 10.8], ["M9", 51.36, 10.8], ["M9", 72.96, 10.8], ["M9", 94.56, 10.8], ["M9", 116.16, 10.8], ["M9", 137.76, 10.8], ["M9", 159.36, 10.8], ["M9", 180.96, 10.8], ["M9", 202.56, 10.8],
+  ["M9", 8.16, 32.4], ["M9", 29.76, 32.4], ["M9", 51.36, 32.4], ["M9", 72.96, 32.4], ["M9", 94.56, 32.4], ["M9", 116.16, 32.4], ["M9", 137.76, 32.4], ["M9", 159.36, 32.4], ["M9", 180.96, 32.4], ["M9", 202.56, 32.4],
+  ["M9", 8.16, 54.0], ["M9", 29.76, 54.0], ["M9", 51.36, 54.0], ["M9", 72.96, 54.0], ["M9", 94.56, 54.0], ["M9", 116.16, 54.0], ["M9", 137.76, 54.0], ["M9", 159.36, 54.0], ["M9", 180.96, 54.0], ["M9", 202.56, 54.0],
+  ["M9", 8.16, 75.6], ["M9", 29.76, 75.6], ["M9", 51.36, 75.6], ["M9", 72.96, 75.6], ["M9", 94.56, 75.6], ["M9", 116.16, 75.6], ["M9", 137.76, 75.6], ["M9", 159.36, 75.6], ["M9", 180.96, 75.6], ["M9", 202.56, 75.6],
+  ["M9", 8.16, 97.2], ["M9", 29.76, 97.2], ["M9", 51.36, 97.2], ["M9", 72.96, 97.2], ["M9", 94.56, 97.2], ["M9", 116.16, 97.2], ["M9", 137.76, 97.2], ["M9", 159.36, 97.2], ["M9", 180.96, 97.2], ["M9", 202.56, 97.2],
+  ["M9", 8.16, 118.8], ["M9", 29.76, 118.8], ["M9", 51.36, 118.8], ["M9", 72.96, 118.8], ["M9", 94.56, 118.8], ["M9", 116.16, 118.8], ["M9", 137.76, 118.8], ["M9", 159.36, 118.8], ["M9", 180.96, 118.8], ["M9", 202.56, 118.8],
 ]
