@@ -3,17 +3,25 @@
 SIGNOFF_CONFIG ?= signoff/dmt.toml
 SIGNOFF_CORES  ?= 4
 
-.PHONY: all bench ci signoff
+.PHONY: all bench coverage model ci signoff
 
-all: bench
+all: final
 
 # testbench on the RTL, with the lock and design checks ahead of it
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff_bench
+
+# coverage and mutants of the testbench
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_coverage
+
+# self-checks of the reference model and of the generated cases
+model:
+	python3 model/test_model.py
 
 # what every landing runs: the bench, the flow through global placement,
 # equivalence of its netlist, the early constraint checks and the floorplan check
-ci: bench
+ci: bench coverage model
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) early
@@ -22,7 +30,12 @@ ci: bench
 # the whole sign-off run on the final layout
 signoff:
 	$(MAKE) final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	for check in four-state scan-shift slvt clock-check; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
--include tools/flow.mk
--include tools/checks.mk
+include tools/flow.mk
+include tools/checks.mk
