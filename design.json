@@ -79,7 +79,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_traffic",
-      "+test=reset_races"
+      "+test=reset_races",
+      "+test=special"
     ],
     "timescale": "1ns/1ps"
   },

@@ -60,7 +60,7 @@ class Vertex:
 
 
 class Triangle:
-    def __init__(self, vertices, micromap, fmt, caps, mode, expect, note):
+    def __init__(self, vertices, micromap, fmt, caps, mode, expect, note, scale=None, bias=None):
         self.vertices = vertices
         self.micromap = micromap
         self.fmt = fmt
@@ -68,13 +68,16 @@ class Triangle:
         self.mode = mode
         self.expect = expect
         self.note = note
+        self.scale = scale
+        self.bias = bias
 
 
 class CaseSet:
-    def __init__(self, name, seed, target=model.DEFAULT_TARGET):
+    def __init__(self, name, seed, target=model.DEFAULT_TARGET, equal_positions=False):
         self.name = name
         self.rng = random.Random(seed)
         self.target = target
+        self.equal_positions = equal_positions
         self.vertices = []
         self.triangles = []
         self.expected_status = None
@@ -101,10 +104,11 @@ class CaseSet:
         self.vertices.append(Vertex(tuple(position), tuple(direction), height))
         return len(self.vertices) - 1
 
-    def triangle(self, vertices, micromap, fmt=None, caps=None, mode=None, expect=None, note=""):
+    def triangle(self, vertices, micromap, fmt=None, caps=None, mode=None, expect=None, note="",
+                 scale=None, bias=None):
         if fmt is None:
             fmt = 0 if min(micromap, 5) <= 3 else 1
-        self.triangles.append(Triangle(tuple(vertices), micromap, fmt, caps, mode, expect, note))
+        self.triangles.append(Triangle(tuple(vertices), micromap, fmt, caps, mode, expect, note, scale, bias))
         return len(self.triangles) - 1
 
     def shape(self, cx, cy, sides, angle, micromap, **options):
@@ -227,7 +231,9 @@ class CaseSet:
             for k, v in enumerate(ids):
                 vertex = self.vertices[v]
                 beats.append(model.join(vertex.position, 32) | model.join(vertex.direction, 16) << 128)
-            beats[0] |= (group["scale"] | group["bias"] << 32) << 192
+            scale = group["scale"] if triangle.scale is None else triangle.scale
+            bias = group["bias"] if triangle.bias is None else triangle.bias
+            beats[0] |= (scale | bias << 32) << 192
             beats[1] |= (triangle.micromap | index % 32 << 3) << 192
             beats[2] |= (triangle.caps[0] | triangle.caps[1] << 3 | triangle.caps[2] << 6) << 192
             self.bt_beats.extend(beats)
@@ -253,7 +259,7 @@ class CaseSet:
                     errors.append("triangle %d (%s): L %d, edges %s, expected L %d, edges %s"
                                   % (index, triangle.note, result.level, list(result.edge_levels),
                                      level, list(edges)))
-        errors.extend(mesh_errors(results, allow_equal_positions=self.name == "errors"))
+        errors.extend(mesh_errors(results, allow_equal_positions=self.equal_positions))
 
         status = model.status_of(results)
         if self.expected_status is not None and status != self.expected_status:
@@ -490,12 +496,57 @@ def stitch():
     cases.triangle((d0, d1, d2), 5, expect=(5, (0, 0, 5)), note="L 5, two edges at 0")
     cases.triangle((d1, d0, d3), 0, expect=(0, (0, 0, 0)), note="neighbour on edge 0")
     cases.triangle((d2, d1, d4), 0, expect=(0, (0, 0, 0)), note="neighbour on edge 1")
+
+    # Level 4 with edge 2 at level 0
+    e0 = v(-0.8, 0.55)
+    e1 = v(-0.5, 0.6)
+    e2 = v(-0.795, 0.555)
+    e3 = v(-0.9, 0.62)
+    cases.triangle((e0, e1, e2), 4, expect=(4, (4, 4, 0)), note="L 4, edge 2 at 0")
+    cases.triangle((e0, e2, e3), 0, expect=(0, (0, 0, 0)), note="neighbour on edge 2")
+
+    # Level 5 with edge 1 at 0 and edge 2 at 1
+    f0 = v(-0.4, 0.7)
+    f1 = v(0.1, 0.65)
+    f2 = v(-0.2, 0.95)
+    f3 = v(0.05, 0.98)
+    f4 = v(-0.45, 0.92)
+    cases.triangle((f0, f1, f2), 5, expect=(5, (5, 0, 1)), note="L 5, edges 1 and 2 at 0 and 1")
+    cases.triangle((f2, f1, f3), 0, expect=(0, (0, 0, 0)), note="neighbour on edge 1")
+    cases.triangle((f0, f2, f4), 1, expect=(1, (1, 1, 1)), note="neighbour on edge 2")
+
+    # Level 5 with edge 0 at 1 and edge 2 at 0
+    g0 = v(0.2, 0.65)
+    g1 = v(0.7, 0.7)
+    g2 = v(0.35, 0.97)
+    g3 = v(0.45, 0.5)
+    g4 = v(0.15, 0.9)
+    cases.triangle((g0, g1, g2), 5, expect=(5, (1, 5, 0)), note="L 5, edges 0 and 2 at 1 and 0")
+    cases.triangle((g1, g0, g3), 1, expect=(1, (1, 1, 1)), note="neighbour on edge 0")
+    cases.triangle((g0, g2, g4), 0, expect=(0, (0, 0, 0)), note="neighbour on edge 2")
+
+    # Level 5 with edge 2 alone at 1
+    k0 = v(-0.9, -0.5)
+    k1 = v(-0.4, -0.55)
+    k2 = v(-0.7, -0.15)
+    k3 = v(-0.95, -0.2)
+    cases.triangle((k0, k1, k2), 5, expect=(5, (5, 5, 1)), note="L 5, edge 2 at 1")
+    cases.triangle((k0, k2, k3), 1, expect=(1, (1, 1, 1)), note="neighbour on edge 2")
+
+    # Level 5 with a stitched edge at level 1 whose next edge is decimated
+    # without a stitch, one for each edge
+    cases.shape(-0.5, -0.75, (0.5, 0.55, 0.6), 0.2, 5, caps=(1, 3, 5), expect=(5, (1, 3, 5)),
+                note="edge 0 at 1, edge 1 at 3")
+    cases.shape(0.0, -0.75, (0.5, 0.55, 0.6), 1.4, 5, caps=(5, 1, 2), expect=(5, (5, 1, 2)),
+                note="edge 1 at 1, edge 2 at 2")
+    cases.shape(0.5, -0.75, (0.5, 0.55, 0.6), 2.6, 5, caps=(4, 5, 1), expect=(5, (4, 5, 1)),
+                note="edge 2 at 1, edge 0 at 4")
     cases.expected_status = 0
     return cases
 
 
 def errors():
-    cases = CaseSet("errors", 104)
+    cases = CaseSet("errors", 104, equal_positions=True)
     v = cases.vertex
 
     # Block format against micromap level
@@ -518,6 +569,9 @@ def errors():
     cases.shape(0.3, 0.3, (0.1, 0.1, 0.1), 0.5, 2, caps=(3, 2, 7), expect=(2, (2, 2, 2)), note="caps above M")
     cases.shape(0.5, 0.3, (0.1, 0.1, 0.1), 1.5, 6, fmt=1, caps=(2, 1, 2), expect=(2, (2, 1, 2)), note="M 6")
     cases.shape(0.7, 0.3, (0.045, 0.045, 0.045), 2.5, 7, fmt=1, caps=(1, 5, 1), expect=(3, (1, 3, 1)), note="M 7")
+    cases.shape(0.9, 0.3, (0.1, 0.1, 0.1), 0.8, 1, caps=(1, 6, 0), expect=(1, (1, 1, 0)), note="cap of edge 1 above M")
+    cases.shape(0.3, -0.3, (0.6, 0.55, 0.62), 0.3, 5, fmt=0, expect=(5, (5, 5, 5)), note="64-byte block, M 5")
+    bad((f32(0.1), f32(0.2), f32(0.5), 0x80000000), (2, 2, 2), (2, (2, 2, 2)), "w = -0", corner=0)
     cases.expected_status = 7
     return cases
 
@@ -540,7 +594,184 @@ def alt():
     return cases
 
 
-SETS = [workload, mixed, stitch, errors, alt]
+def seed_position(target_bits, w, axis):
+    """Clip position whose screen coordinate on one axis reaches target_bits with 1/w rounded, and
+    falls short of it with 1/w one ulp low. None if no such coordinate exists for this w."""
+    r = model.reciprocal(w)
+    guess = f32(value32(target_bits) * value32(w))
+    for x in range(guess - 8, guess + 9):
+        if model.fma_bits(model.FP32, x, r, 0) < target_bits:
+            continue
+        if model.fma_bits(model.FP32, x, r - 1, 0) >= target_bits:
+            return None
+        coordinates = [0, 0]
+        coordinates[axis] = x
+        return coordinates
+    return None
+
+
+# Values of w tried for one seed entry before one is taken that is not
+# sensitive to a flipped seed bit
+SEED_TRIES = 4000
+
+
+def reciprocal_from_seed(w, seed):
+    """1/w after the two Newton steps of the interface, from a given seed."""
+    r = seed
+    minus_w = model.decode(model.FP32, model.negate(model.FP32, w))
+    for _ in range(2):
+        e = model.fma(model.FP32, minus_w, model.decode(model.FP32, r), model.ONE)
+        r = model.fma(model.FP32, model.decode(model.FP32, r), model.decode(model.FP32, e), model.decode(model.FP32, r))
+    return r
+
+
+def seed_flip_lowers(w, bit):
+    """True if flipping one fraction bit of the seed entry of w gives a lower 1/w."""
+    seed = model.reciprocal_seed(w)
+    if not seed:
+        return False
+    return reciprocal_from_seed(w, seed ^ 1 << (15 + bit)) < reciprocal_from_seed(w, seed)
+
+
+def special():
+    cases = CaseSet("special", 106, equal_positions=True)
+    rng = cases.rng
+    v = cases.vertex
+
+    # Mapped heights at the limits of FP32
+    nan = 0x7FC12345
+    infinity = 0x7F800000
+    cases.shape(-0.8, 0.8, (0.1, 0.1, 0.1), 0.1, 2, scale=nan, bias=f32(0.01), note="NaN scale")
+    cases.shape(-0.6, 0.8, (0.1, 0.1, 0.1), 0.7, 2, scale=infinity, bias=0, note="infinite scale")
+    cases.shape(-0.4, 0.8, (0.1, 0.1, 0.1), 1.3, 2, scale=f32(0.1), bias=infinity | 0x80000000,
+                note="negative infinite bias")
+    cases.shape(-0.2, 0.8, (0.1, 0.1, 0.1), 1.9, 2, scale=f32(3.0e38), bias=f32(3.0e38), note="height overflow")
+    cases.shape(0.0, 0.8, (0.1, 0.1, 0.1), 2.5, 2, scale=f32(2.0e-38), bias=f32(-1.0e-38), note="tiny height")
+    cases.shape(0.2, 0.8, (0.1, 0.1, 0.1), 3.1, 2, scale=0x00400000, bias=f32(0.02), note="subnormal scale")
+    cases.shape(0.4, 0.8, (0.1, 0.1, 0.1), 3.7, 2, scale=0x80000000, bias=0x80000000, note="negative zero height")
+
+    # Directions with FP16 infinities, NaN, the largest value and subnormals
+    d_special = [
+        (0x7C00, f16(0.5), 0x7E01, f16(65504.0)),
+        (f16(1.0), 0xFC00, f16(-65504.0), 0x0200),
+        (f16(-60000.0), f16(60000.0), 0x83FF, f16(-0.25)),
+    ]
+    ids = [v(0.6 + 0.1 * k, 0.8 + 0.05 * (k == 2), direction=d_special[k]) for k in range(3)]
+    cases.triangle(ids, 2, note="FP16 specials")
+
+    # Positions at the limits of FP32
+    big = [f32(3.0e38), f32(-3.0e38), f32(1.0e38)]
+    ids = [v(0, 0, position=(big[k], f32(0.1 * k), big[(k + 1) % 3], f32(1.0))) for k in range(3)]
+    cases.triangle(ids, 2, scale=f32(0.5), bias=f32(0.5), note="position overflow")
+    tiny = [f32(1.5e-38), f32(1.2e-38), f32(1.3e-38)]
+    ids = [v(0, 0, position=(tiny[k], f32(0.2 * k - 0.6), f32(0.5), f32(1.0 + k))) for k in range(3)]
+    cases.triangle(ids, 2, scale=0, bias=0, note="tiny differences")
+
+    # Exact cancellation and signed zeros in the displacement
+    ids = [v(0, 0, position=(f32(0.5), 0x80000000, f32(-0.25), f32(1.0)),
+             direction=(f16(-1.0), f16(1.0), f16(0.5), 0)),
+           v(0, 0, position=(f32(0.75), 0x80000000, f32(0.3), f32(1.0)),
+             direction=(f16(-1.5), 0x8000, f16(0.5), 0x8000)),
+           v(0, 0, position=(f32(0.5), f32(0.125), f32(-0.25), f32(1.0)),
+             direction=(f16(-1.0), f16(1.0), f16(0.5), 0))]
+    cases.triangle(ids, 2, scale=0, bias=f32(0.5), note="cancellation")
+    ids = [v(0, 0, position=(0x80000000, f32(-0.2), 0x80000000, f32(1.0)), direction=(0, 0x8000, 0x3C00, 0)),
+           v(0, 0, position=(0x80000000, f32(0.3), 0x80000000, f32(1.0)), direction=(0x8000, 0, 0xBC00, 0)),
+           v(0, 0, position=(f32(0.1), f32(0.3), 0x80000000, f32(1.0)), direction=(0, 0, 0x3C00, 0))]
+    cases.triangle(ids, 2, scale=0x80000000, bias=0x80000000, note="signed zeros")
+    ids = [v(0, 0, position=(f32(0.1 + 0.3 * k), 0, 0, f32(1.0 + 0.5 * k)),
+             direction=(f16(0.5 - 0.25 * k), 0, 0x8000 * (k == 1), f16(0.125))) for k in range(3)]
+    cases.triangle(ids, 2, scale=0, bias=f32(-0.5), note="zero y and z under a negative height")
+
+    # Level-4 and level-5 triangles, two of each so that both halves of the
+    # boundary store take part, with coordinates of random sign and exponent
+    # so that the re-sent positions take many values in every bit
+    def wide_position():
+        position = [f32(rng.choice((1, -1)) * rng.uniform(1, 2) * 2.0 ** rng.randint(-20, 20)) for _ in range(3)]
+        return tuple(position) + (f32(rng.uniform(1, 2) * 2.0 ** rng.randint(-20, 20)),)
+
+    def wide_direction():
+        return tuple(f16(rng.choice((1, -1)) * rng.uniform(1, 2) * 2.0 ** rng.randint(-12, 14)) for _ in range(4))
+
+    for micromap in (5, 4, 5, 4):
+        ids = [v(0, 0, position=wide_position(), direction=wide_direction()) for _ in range(3)]
+        cases.triangle(ids, micromap, expect=(micromap, (micromap,) * 3), note="wide values, M %d" % micromap)
+
+    # Positions and directions that change sign inside the triangle, so that
+    # the interpolations cancel to many depths
+    crossings = [
+        ((-0.3, -0.2, -0.1, 1.0), (0.35, -0.1, 0.2, 1.2), (0.05, 0.4, 0.05, 0.9),
+         (1.0, -1.0, 0.5, -0.25), (-1.0, 0.9, -0.6, 0.3), (0.3, 0.2, -0.1, 0.7)),
+        ((0.25, -0.3, 0.4, 1.5), (-0.3, 0.2, -0.35, 0.8), (0.1, 0.35, -0.05, 1.1),
+         (-0.6, 0.25, 0.9, 0.125), (0.7, -0.3, -0.8, -0.2), (-0.05, 0.6, 0.3, 0.05)),
+    ]
+    for p0, p1, p2, d0, d1, d2 in crossings:
+        ids = [v(0, 0, position=tuple(f32(c) for c in p), direction=tuple(f16(c) for c in d))
+               for p, d in ((p0, d0), (p1, d1), (p2, d2))]
+        cases.triangle(ids, 5, expect=(5, (5, 5, 5)), note="sign changes inside, M 5")
+
+    # Every entry of the reciprocal seed table, twice. Vertex 0 sits at the
+    # screen origin and vertices 1 and 2 one ulp beyond 2^-7 on one axis
+    # each, so edges 0 and 2 have d2 just above T and drop to level 0 if 1/w
+    # comes out one ulp low. Each w is chosen so that flipping bit 0 of its
+    # seed entry, or bit 1 for the second vertex of the entry, gives a lower
+    # 1/w after the two Newton steps.
+    just_above = f32(2.0 ** -7) + 1
+    slots = [(entry, bit) for entry in range(128) for bit in (0, 1)]
+    rng.shuffle(slots)
+    exponents = [rng.randint(-40, 40) for _ in slots]
+    exponents[0] = 124
+    exponents[1] = -110
+    for n in range(0, len(slots), 2):
+        ids = [v(0, 0, position=(0, 0, f32(0.5), f32(rng.uniform(0.5, 3.0))))]
+        for axis in (0, 1):
+            entry, bit = slots[n + axis]
+            coordinates = None
+            tries = 0
+            while coordinates is None:
+                w = (127 + exponents[n + axis]) << 23 | entry << 16 | rng.randrange(1 << 16)
+                tries += 1
+                if tries > SEED_TRIES or seed_flip_lowers(w, bit):
+                    coordinates = seed_position(just_above, w, axis)
+            ids.append(v(0, 0, position=(coordinates[0], coordinates[1], f32(0.25), w)))
+        cases.triangle(ids, 1, expect=(1, (1, 1, 1)),
+                       note="seeds %d bit %d and %d bit %d" % (slots[n] + slots[n + 1]))
+    cases.expected_status = 0
+    return cases
+
+
+def target_set(name, seed, target, levels):
+    """Two small triangles under a TARGET at a limit: one plain, one with a zero-length edge."""
+    cases = CaseSet(name, seed, target, equal_positions=True)
+    v = cases.vertex
+    plain, degenerate = levels
+    cases.shape(-0.5, 0.0, (0.1, 0.1, 0.1), 0.4, 2, expect=(plain, (plain,) * 3), note="plain")
+    a = v(0, 0, position=(f32(0.3), f32(0.2), f32(0.1), f32(1.0)))
+    b = v(0, 0, position=(f32(0.3), f32(0.2), f32(0.9), f32(1.0)))
+    c = v(0, 0, position=(f32(0.6), f32(0.5), f32(0.5), f32(2.0)))
+    cases.triangle((a, b, c), 2, expect=degenerate, note="edge 0 of zero length")
+    cases.expected_status = 0
+    return cases
+
+
+def target_flushed():
+    return target_set("target_flushed", 107, 0x00000001, (2, (2, (0, 2, 2))))
+
+
+def target_negative():
+    return target_set("target_negative", 108, 0xBF800000, (2, (2, (2, 2, 2))))
+
+
+def target_infinite():
+    return target_set("target_infinite", 109, 0x7F800000, (0, (0, (0, 0, 0))))
+
+
+def target_nan():
+    return target_set("target_nan", 110, 0x7FC00000, (0, (0, (0, 0, 0))))
+
+
+SETS = [workload, mixed, stitch, errors, alt, special, target_flushed, target_negative, target_infinite,
+        target_nan]
 
 
 def corner_rounding_note(cases):

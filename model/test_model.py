@@ -11,11 +11,16 @@ from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dmt_model as model
+import gen_cases
 from dmt_model import FP16, FP32
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-SET_STATUS = {"workload": 0, "mixed": 4, "stitch": 0, "errors": 7, "alt": 0}
+SET_STATUS = {"workload": 0, "mixed": 4, "stitch": 0, "errors": 7, "alt": 0, "special": 0,
+              "target_flushed": 0, "target_negative": 0, "target_infinite": 0, "target_nan": 0}
+
+# Sets in which NaN or infinite results can give two vertices of one micro-triangle the same position
+EQUAL_POSITIONS = {"errors", "special", "target_flushed", "target_negative", "target_infinite", "target_nan"}
 
 
 # Exact rational reference
@@ -458,7 +463,7 @@ def test_case_sets_not_degenerate():
             for triangle in result.triangles:
                 (i0, j0), (i1, j1), (i2, j2) = triangle
                 assert (i1 - i0) * (j2 - j0) - (j1 - j0) * (i2 - i0) > 0, (name, index, triangle)
-                if name != "errors":
+                if name not in EQUAL_POSITIONS:
                     assert len({result.positions[vertex] for vertex in triangle}) == 3, (name, index, triangle)
 
 
@@ -470,6 +475,51 @@ def test_corner_rounding_pair():
     naive = model.fma_bits(FP32, 0x3F800000, model.subtract(FP32, second, first), first)
     print("  0.09 + (-0.59 - 0.09) gives %08x, the corner is %08x" % (naive, second))
     assert naive != second
+
+
+def seed_sweep_problems(results):
+    """The seed triangles of the special set reach every seed entry twice, each time on an edge
+    that drops a level when 1/w comes out one ulp low."""
+    problems = []
+    uses = [0] * 128
+    sensitive = set()
+    just_above = 0x3C000001
+    for index, result in enumerate(results):
+        if result.micromap != 1 or list(result.base.positions[0][:2]) != [0, 0]:
+            continue
+        if result.edge_levels != (1, 1, 1):
+            problems.append("triangle %d: edge levels %s" % (index, result.edge_levels))
+        for corner, axis in ((1, 0), (2, 1)):
+            position = result.base.positions[corner]
+            w = position[3]
+            entry = w >> 16 & 0x7F
+            uses[entry] += 1
+            for bit in (0, 1):
+                if gen_cases.seed_flip_lowers(w, bit):
+                    sensitive.add((entry, bit))
+            r = model.reciprocal(w)
+            if model.fma_bits(FP32, position[axis], r, 0) < just_above:
+                problems.append("triangle %d: vertex %d is not beyond 2^-7" % (index, corner))
+            if model.fma_bits(FP32, position[axis], r - 1, 0) >= just_above:
+                problems.append("triangle %d: vertex %d stays beyond 2^-7 with 1/w one ulp low" % (index, corner))
+    short = [entry for entry in range(128) if uses[entry] < 2]
+    if short:
+        problems.append("seed entries reached fewer than twice: %s" % short)
+    return problems, sensitive
+
+
+def test_seed_sweep():
+    _, results = load(os.path.join(CASES, "special"))
+    problems, sensitive = seed_sweep_problems(results)
+    assert not problems, problems
+    print("  all 128 seed entries twice; a flipped bit 0 lowers 1/w for %d entries, bit 1 for %d"
+          % (sum(1 for _, bit in sensitive if bit == 0), sum(1 for _, bit in sensitive if bit == 1)))
+
+    # Leave out one seed triangle
+    seeds = [index for index, result in enumerate(results) if result.micromap == 1]
+    problems, _ = seed_sweep_problems(results[:seeds[0]] + results[seeds[0] + 1:])
+    print("  without the first seed triangle: %s" % problems)
+    assert problems
 
 
 def reference_vertex(result, vertex):
@@ -514,7 +564,7 @@ def reference_vertex(result, vertex):
     scale = beats[0] >> 192 & 0xFFFFFFFF
     bias = beats[0] >> 224 & 0xFFFFFFFF
     g = reference_fma(FP32, Fraction(result.heights[vertex], 2048), scale, bias)
-    displaced = [reference_fma(FP32, rational(FP32, g), model.widen(direction[c]), position[c]) for c in range(4)]
+    displaced = [reference_fma(FP32, g, model.widen(direction[c]), position[c]) for c in range(4)]
     return sum(component << (32 * c) for c, component in enumerate(displaced))
 
 

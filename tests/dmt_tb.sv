@@ -149,6 +149,9 @@ module dmt_tb;
   int bt_gap_percent = 0;
   int cb_gap_percent = 0;
   longint stream_start = 0;
+  longint bt_hold_until = 0;
+  longint cb_hold_until = 0;
+  bit scan_shifting = 0;
   longint bt_accepted = 0;
   longint cb_accepted = 0;
   longint core_reset_begin = 2;
@@ -166,7 +169,10 @@ module dmt_tb;
     now = cycle - 1;
     bt_taken = bt_valid && bt_ready;
     cb_taken = cb_valid && cb_ready;
-    if (core_held(now)) begin
+    if (scan_shifting) begin
+      bt_taken = 0;
+      cb_taken = 0;
+    end else if (core_held(now)) begin
       if (bt_ready !== 1'b0 || cb_ready !== 1'b0)
         fail($sformatf("bt_ready %b, cb_ready %b during core reset", bt_ready, cb_ready));
       bt_taken = 0;
@@ -193,7 +199,7 @@ module dmt_tb;
     if (cb_taken && cb_accepted == 1)
       progress($sformatf("first cb beat after the core reset accepted in cycle %0d", now));
 
-    if (bt_queue.size() > 0 && cycle >= stream_start
+    if (bt_queue.size() > 0 && cycle >= stream_start && cycle >= bt_hold_until
         && ((bt_valid && !bt_taken) || !stream_random.chance(bt_gap_percent))) begin
       bt_valid <= 1;
       bt_data <= bt_queue[0];
@@ -201,7 +207,7 @@ module dmt_tb;
       bt_valid <= 0;
       bt_data <= {stream_random.wide(), stream_random.wide()};
     end
-    if (cb_queue.size() > 0 && cycle >= stream_start
+    if (cb_queue.size() > 0 && cycle >= stream_start && cycle >= cb_hold_until
         && ((cb_valid && !cb_taken) || !stream_random.chance(cb_gap_percent))) begin
       cb_valid <= 1;
       cb_data <= cb_queue[0];
@@ -690,6 +696,7 @@ module dmt_tb;
     @(negedge ring_clk);
     #(RING_PERIOD_NS / 4.0);
     ring_rst_n = 1;
+    ring.offer_through = ring.offer_in_reset ? ring_cycle : -1;
     ring.offer_in_reset = 0;
     ring.start_cycle = ring_cycle + 1;
     progress($sformatf("ring reset released, first ring cycle after it is %0d", ring_cycle + 1));
@@ -698,11 +705,40 @@ module dmt_tb;
   task automatic initial_reset();
     rst_n = 0;
     ring_rst_n = 0;
-    core_reset_begin = 4;
+    core_reset_begin = cycle + 4;
     wait_cycles(16);
     ring_reset_release();
     core_reset_release(1);
     status_grace_end = 0;
+  endtask
+
+  // Shift random bits into the scan inputs with both reset pins high, as a tester does before the first
+  // reset. scan_in[0] and scan_in[1] feed the two reset synchronizers, so they carry zeros to keep the
+  // logic in reset during the shift and its assertions quiet.
+  task automatic scan_prelude(int cycles);
+    Random scan_random;
+    scan_random = new(seed, 37);
+    core_reset_begin = 64'sh7FFF_FFFF_FFFF_FFFF;
+    scan_shifting = 1;
+
+    // Let the resets low from time zero reach every flop of both domains, then raise the pins
+    wait_cycles(12);
+    @(negedge clk);
+    scan_en = 1;
+    scan_in = 0;
+    rst_n = 1;
+    ring_rst_n = 1;
+    primitive_setup.started = 0;
+    ring.started = 0;
+    progress($sformatf("scan shift for %0d cycles before the first reset", cycles));
+    repeat (cycles) begin
+      @(negedge clk);
+      scan_in = {6'(scan_random.next()), 2'b00};
+    end
+    @(negedge clk);
+    scan_en = 0;
+    scan_in = 0;
+    scan_shifting = 0;
   endtask
 
   function automatic void drain_all(int percent);
@@ -1085,6 +1121,65 @@ module dmt_tb;
     check_status();
   endtask
 
+  task automatic run_special();
+    CaseSet special;
+    CaseSet limits;
+    CaseSet stitch;
+    Pass pass;
+    string names[4] = '{"target_flushed", "target_negative", "target_infinite", "target_nan"};
+    special = need_set("special");
+    drain_all(100);
+
+    pass = send_set(special);
+    wait_done("special");
+    check_pass(pass);
+
+    // TARGET at the limits of FP32
+    foreach (names[n]) begin
+      limits = need_set(names[n]);
+      set_target(limits.target);
+      pass = send_set(limits);
+      wait_done(names[n]);
+      check_pass(pass);
+    end
+    set_target(TARGET_DEFAULT);
+
+    // base triangles far ahead of their blocks, then blocks far ahead of their base triangles
+    progress("special: blocks held back for 1500 cycles");
+    cb_hold_until = cycle + 1500;
+    pass = send_set(special, 0, 13);
+    wait_done("base triangles ahead");
+    check_pass(pass);
+    progress("special: base triangles held back for 1500 cycles");
+    bt_hold_until = cycle + 1500;
+    pass = send_set(special, 0, 13);
+    wait_done("blocks ahead");
+    check_pass(pass);
+
+    // re-sends throttled by slow vtx1 credits, so that reads of the boundary store pause inside a pass
+    progress("special: vtx1 drained in 6% of cycles");
+    stitch = need_set("stitch");
+    primitive_setup.drain_percent[1] = 6;
+    pass = send_set(stitch, 12, 7);
+    wait_done("re-sends throttled");
+    check_pass(pass);
+    drain_all(100);
+
+    // Vertices are written into the window while their credits are held, so only the vertex
+    // credits keep their slots from being written again
+    pass = send_set(stitch, 12, 7);
+    for (int port = 0; port < 2; port++) begin
+      wait_cycles(200);
+      progress($sformatf("special: vtx%0d credits held back for 400 cycles while its entries drain", port));
+      primitive_setup.credit_hold[port] = 1;
+      wait_cycles(400);
+      primitive_setup.credit_hold[port] = 0;
+    end
+    wait_done("vertex credits held");
+    check_pass(pass);
+    check_status();
+  endtask
+
   // Watchdog
   longint watchdog_cycles = 150000;
 
@@ -1109,6 +1204,8 @@ module dmt_tb;
     progress($sformatf("run %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns", test, seed, period_ns,
                        RING_PERIOD_NS));
 
+    if (test == "special")
+      scan_prelude(40);
     initial_reset();
     case (test)
       "workload": run_workload();
@@ -1120,6 +1217,7 @@ module dmt_tb;
       "ring_reset": run_ring_reset();
       "ring_traffic": run_ring_traffic();
       "reset_races": run_reset_races();
+      "special": run_special();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();

@@ -58,12 +58,14 @@ module tb_prim_setup #(
   VertexEntry vertex_buffer[2][$];
   TriangleEntry triangle_buffer[2][$];
   TriangleEntry credit_wait[2][$];
+  bit [5:0] vertex_credit_wait[2][$];
 
   bit fresh_positions[string];
   bit [127:0] window[64];
   bit window_written[64];
   bit slot_sent[64];
   int slot_pending[64];
+  int vertex_pending[64];
 
   Random drain_random;
   bit started = 0;
@@ -94,6 +96,7 @@ module tb_prim_setup #(
       vertex_buffer[port].delete();
       triangle_buffer[port].delete();
       credit_wait[port].delete();
+      vertex_credit_wait[port].delete();
     end
     for (int port = 0; port < PORTS; port++) begin
       outstanding[port] = 0;
@@ -108,6 +111,7 @@ module tb_prim_setup #(
       window_written[slot] = 0;
       slot_sent[slot] = 0;
       slot_pending[slot] = 0;
+      vertex_pending[slot] = 0;
     end
   endfunction
 
@@ -136,6 +140,9 @@ module tb_prim_setup #(
     if (slot_pending[slot] > 0)
       fail($sformatf("vtx%0d writes slot %0d while %0d triangles naming its earlier vertex have no credit back",
                      port, slot, slot_pending[slot]));
+    if (vertex_pending[slot] > 0)
+      fail($sformatf("vtx%0d writes slot %0d while its earlier vertex has no credit back", port, slot));
+    vertex_pending[slot]++;
     // with one lane, vtx1 carries only vertices re-sent from the boundary store
     if (port == 0)
       fresh_positions[$sformatf("%032h", data[127:0])] = 1;
@@ -205,6 +212,8 @@ module tb_prim_setup #(
       if (!returned[port])
         continue;
       outstanding[port]--;
+      if (port < 2)
+        vertex_pending[vertex_credit_wait[port].pop_front()]--;
       if (port >= 2) begin
         entry = credit_wait[port - 2].pop_front();
         for (int corner = 0; corner < 3; corner++)
@@ -251,6 +260,7 @@ module tb_prim_setup #(
       entry = vertex_buffer[port].pop_front();
       window[entry.slot] = entry.position;
       window_written[entry.slot] = 1;
+      vertex_credit_wait[port].push_back(entry.slot);
       credit_owed[port]++;
     end
     for (int port = 0; port < 2; port++) begin

@@ -39,6 +39,7 @@ module tb_ring_agent (
   int gap_percent = 30;
   longint start_cycle = 0;
   bit offer_in_reset = 0;
+  longint offer_through = -1;
   longint messages_checked = 0;
 
   Random ring_random;
@@ -248,6 +249,11 @@ module tb_ring_agent (
       if (started) begin
         monitor(ring_cycle - 1);
         drive(valid, data);
+        // The node leaves reset two edges after the pin rises, so a flit driven here still meets the reset
+        if (ring_cycle <= offer_through) begin
+          valid = 1;
+          data = 16'(ring_random.next());
+        end
       end else begin
         valid = 0;
         data = 0;
