@@ -90,3 +90,9 @@ sources.VSS = [
   ["M9", 8.16, 97.2], ["M9", 29.76, 97.2], ["M9", 51.36, 97.2], ["M9", 72.96, 97.2], ["M9", 94.56, 97.2], ["M9", 116.16, 97.2], ["M9", 137.76, 97.2], ["M9", 159.36, 97.2], ["M9", 180.96, 97.2], ["M9", 202.56, 97.2],
   ["M9", 8.16, 118.8], ["M9", 29.76, 118.8], ["M9", 51.36, 118.8], ["M9", 72.96, 118.8], ["M9", 94.56, 118.8], ["M9", 116.16, 118.8], ["M9", 137.76, 118.8], ["M9", 159.36, 118.8], ["M9", 180.96, 118.8], ["M9", 202.56, 118.8],
 ]
+
+# coverage
+[[coverage.exclude]]
+module = "dmt_decoder"
+text = ["(d_off + d_take == 3'd5)"]
+reason = "a lower-row read that does not end its segment takes the rest of the word (d_take = 5 - d_off), so the offset always reaches 5 there and the arms that keep the word cannot be taken"
