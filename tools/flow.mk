@@ -43,7 +43,7 @@ endef
 timed = start=$$(date +%s); $(1); status=$$?; \
   echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(DMT_TIMES); exit $$status
 
-.PHONY: synth floorplan place cts route final picture eqcheck early check-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final picture views eqcheck early check-floorplan FORCE
 
 # synthesis
 SYNTH_INPUTS = $(DMT_RTL) $(DMT_SDC) tools/synth.tcl
@@ -74,7 +74,8 @@ $(DMT_STAMP)/floorplan.done: $(DMT_STAMP)/floorplan.hash
 
 # placement: global placement, lane cloning, scan stitching, repair, detailed placement and placed timing
 PLACE_INPUTS = $(DMT_STAMP)/floorplan.done flow/config.mk flow/post_global_place.tcl flow/lane_clone.tcl \
-  flow/scan_stitch.tcl flow/repair_limits.tcl flow/post_place_repair.tcl flow/report_place.tcl scripts/report_fanout.tcl
+  flow/scan_stitch.tcl flow/repair_limits.tcl flow/post_place_repair.tcl flow/repair_scan_enable.tcl \
+  flow/report_place.tcl scripts/report_fanout.tcl
 place: $(DMT_STAMP)/place.done
 $(DMT_STAMP)/place.hash: FORCE $(DMT_STAMP)/floorplan.done
 	$(call stage_hash,$(PLACE_INPUTS))
@@ -136,7 +137,8 @@ check-floorplan: $(DMT_STAMP)/place.done
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # clock tree, with the SRAMs joined after it and repair against port budgets
-CTS_INPUTS = $(DMT_STAMP)/place.done flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/repair_limits.tcl
+CTS_INPUTS = $(DMT_STAMP)/place.done flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/repair_limits.tcl \
+  flow/repair_scan_enable.tcl constraints/shift.sdc
 cts: $(DMT_STAMP)/cts.done
 $(DMT_STAMP)/cts.hash: FORCE $(DMT_STAMP)/place.done
 	$(call stage_hash,$(CTS_INPUTS))
@@ -156,21 +158,60 @@ $(DMT_STAMP)/route.done: $(DMT_STAMP)/route.hash
 	@$(call timed,$(ORFS) do-route > $(DMT_BUILD)/route.log 2>&1,route)
 	sha256sum $(ORFS_RESULTS)/5_route.odb > $@
 
-# final report, netlist, DEF and the merged GDS
-FINAL_INPUTS = $(DMT_STAMP)/route.done flow/config.mk flow/pre_final_report.tcl flow/report_final.tcl
+# ECO on the routed database: both modes on extracted wires, repair, incremental routing, then
+# the final DEF, netlist and merged GDS of the flow variant eco
+ORFS_ECO = $(DMT_ABS)/flow/results/asap7/dmt/eco
+ECO_INPUTS = $(DMT_STAMP)/route.done flow/config.mk flow/eco.tcl flow/repair_limits.tcl \
+  flow/repair_scan_enable.tcl flow/pre_final_report.tcl constraints/shift.sdc
+eco: $(DMT_STAMP)/eco.done
+$(DMT_STAMP)/eco.hash: FORCE $(DMT_STAMP)/route.done
+	$(call stage_hash,$(ECO_INPUTS))
+$(DMT_STAMP)/eco.done: $(DMT_STAMP)/eco.hash
+	@rm -f $@
+	@mkdir -p $(ORFS_ECO)
+	@$(call timed,$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  DMT_ECO_FROM=$(ORFS_RESULTS)/5_route.odb > $(DMT_BUILD)/eco.log 2>&1,eco)
+	@grep -E "^eco:" $(DMT_BUILD)/eco.log
+	@$(call timed,$(ORFS) FLOW_VARIANT=eco do-6_report do-gds > $(DMT_BUILD)/final.log 2>&1,final files)
+	cp $(ORFS_ECO)/6_1_fill.sdc $(ORFS_ECO)/6_final.sdc
+	cp $(ORFS_ECO)/6_final.def $(DMT_BUILD)/final.def
+	cp $(ORFS_ECO)/6_final.gds $(DMT_BUILD)/final.gds
+	cp $(ORFS_ECO)/6_final.v $(DMT_BUILD)/final.v
+	sha256sum $(DMT_BUILD)/final.def > $@
+
+# final timing, limits, router markers and static drop of the layout that the ECO wrote
+FINAL_INPUTS = $(DMT_STAMP)/eco.done flow/config.mk flow/report_final.tcl constraints/shift.sdc
 final: $(DMT_STAMP)/final.done
-$(DMT_STAMP)/final.hash: FORCE $(DMT_STAMP)/route.done
+$(DMT_STAMP)/final.hash: FORCE $(DMT_STAMP)/eco.done
 	$(call stage_hash,$(FINAL_INPUTS))
 $(DMT_STAMP)/final.done: $(DMT_STAMP)/final.hash
 	@rm -f $@
-	@$(call timed,$(ORFS) do-finish do-gds > $(DMT_BUILD)/final.log 2>&1,final)
-	cp $(ORFS_RESULTS)/6_final.def $(DMT_BUILD)/final.def
-	cp $(ORFS_RESULTS)/6_final.gds $(DMT_BUILD)/final.gds
-	cp $(ORFS_RESULTS)/6_final.v $(DMT_BUILD)/final.v
-	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final \
-	  > $(DMT_BUILD)/final_report.log 2>&1,final timing)
+	@$(call timed,$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final \
+	  DMT_ROUTE_DRC=$(DMT_ABS)/flow/reports/asap7/dmt/base/5_route_drc.rpt > $(DMT_BUILD)/final_report.log 2>&1,final timing)
 	@grep -E "^final:|Percentage drop|Worstcase IR drop" $(DMT_BUILD)/final_report.log
 	sha256sum $(DMT_BUILD)/final.def > $@
+
+# hand-off views: GDS, abstract, Liberty and parasitics at SS and at FF, netlist and constraints
+VIEWS_DIR ?= build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_RUN = taskset -c $(FLOW_CPUS) $(LAYPNR) -no_splash -exit flow/views.tcl
+views: $(DMT_STAMP)/final.done
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
+	cp $(DMT_BUILD)/final.gds $(VIEWS_DIR)/dmt.gds
+	cp $(DMT_BUILD)/final.v $(VIEWS_DIR)/dmt.v
+	grep -v "^set_driving_cell" $(DMT_SDC) > $(VIEWS_WORK)/func_models.sdc
+	VIEWS_CORNER=SS VIEWS_LEF=1 VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
+	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/SS.log 2>&1 || { tail -5 $(VIEWS_WORK)/SS.log; exit 1; }
+	VIEWS_CORNER=FF VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
+	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/FF.log 2>&1 || { tail -5 $(VIEWS_WORK)/FF.log; exit 1; }
+	VIEWS_CORNER=SS VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_SDC=$(DMT_SDC) VIEWS_WRITE_SDC=dmt_func.sdc \
+	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/func_sdc.log 2>&1 || { tail -5 $(VIEWS_WORK)/func_sdc.log; exit 1; }
+	VIEWS_CORNER=SS VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=dmt_shift.sdc \
+	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/shift_sdc.log 2>&1 || { tail -5 $(VIEWS_WORK)/shift_sdc.log; exit 1; }
+	@grep -h "^views: wrote" $(VIEWS_WORK)/*.log
+	@for view in dmt.gds dmt.lef dmt.v dmt_SS.lib dmt_FF.lib dmt_SS.spef dmt_FF.spef dmt_func.sdc dmt_shift.sdc; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views: FAIL $$view is missing or empty"; exit 1; }; done
+	@echo "views: all nine views in $(VIEWS_DIR)"
 
 # a small picture of the layout, from the final DEF where there is one
 PICTURE_DEF = $(firstword $(wildcard $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
