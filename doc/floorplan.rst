@@ -35,7 +35,7 @@ tracks meet. The macros that abut that edge then have their pins on track.
 The die is 206.50 by 131.76 um.
 
 Scan flops, taps, repair and hold buffers and the clock tree bring the
-routed design to 60.7%.
+routed design to 60.9%.
 
 Bands
 -----
@@ -44,7 +44,8 @@ Bands
 band           x (um in core)    contents
 =============  ================  ==============================================
 0 to 25%       0 to 50.5         input registers, setup, decoder
-25 to 35%      50.5 to 70.8      height store column
+25 to 35%      50.5 to 70.8      height store column, centred at 34% (61.1 to
+                                 77.8)
 35 to 75%      70.8 to 151.6     the lane
 75 to 100%     151.6 to 202.2    assembler, output registers, boundary store,
                                  triangle ports south of it
@@ -52,8 +53,10 @@ south edge     west half         ring node and configuration registers
 =============  ================  ==============================================
 
 Only the macros are fixed. The placer keeps the units in these bands by
-their connections to the pins and the macros, and the picture in
-``doc/layout.png`` (``make picture``) shows the result.
+their connections to the pins and the macros. The picture in
+``doc/layout.png``, which ``make picture`` draws from the final DEF, shows
+the result: the cells of each unit in a colour of their own, the macros,
+the pins and the wires on M6 and M7.
 
 Macros
 ------
@@ -65,21 +68,31 @@ horizontal M4 tracks.
 ==================================  ======  =============  ================================
 macro                               orient  origin (um)    pins face
 ==================================  ======  =============  ================================
-``u_height_store.u_buf0_bank0``     ``MY``  54.43, 19.44   east, toward the lane
-``u_height_store.u_buf0_bank1``     ``MY``  54.43, 43.20   east
-``u_height_store.u_buf1_bank0``     ``MY``  54.43, 66.96   east
-``u_height_store.u_buf1_bank1``     ``MY``  54.43, 90.72   east
+``u_height_store.u_buf0_bank0``     ``MY``  63.23, 19.44   east, toward the lane
+``u_height_store.u_buf0_bank1``     ``MY``  63.23, 43.20   east
+``u_height_store.u_buf1_bank0``     ``MY``  63.23, 66.96   east
+``u_height_store.u_buf1_bank1``     ``MY``  63.23, 90.72   east
 ``u_assembler.g_store[0]``          ``R0``  154.41, 45.60  west, toward the lane
 ``u_assembler.g_store[1]``          ``MY``  171.13, 45.60  east, toward the output registers
 ==================================  ======  =============  ================================
 
-The four height-store macros (16.72 by 21.6 um) stand in one column whose
-centre lies at 30% of the core width. They are 2.16 um apart, a gap that the
-2 um halos close to cells, because the wire to the lowest pin of an abutted
-macro comes too close to the M4 obstruction of the macro below it. The
-column is 92.88 um tall. It is centred north-south when both gaps to the
-core edges are at least 14 um wide, and abuts the north edge otherwise.
-Here the gaps are 16.2 and 17.28 um.
+The four height-store macros (16.72 by 21.6 um) stand in one column. They
+are 2.16 um apart, a gap that the 2 um halos close to cells, because the
+wire to the lowest pin of an abutted macro comes too close to the M4
+obstruction of the macro below it. The column is 92.88 um tall. It is
+centred north-south when both gaps to the core edges are at least 14 um
+wide, and abuts the north edge otherwise. Here the gaps are 16.2 and
+17.28 um.
+
+East-west, the column is centred between the pair of M9 straps (one VDD,
+one VSS) that the cluster grid feeds nearest to 30% of the core width,
+within the 25 to 35% band. For this core that is x = 71.59 um, 34.3% of the
+width. The column cuts the M8 straps over its whole height, so the SRAMs
+draw their current along the M9 straps above them, and a column whose VSS
+straps carry no feed point has to bring its current sideways through the
+thin M4 pins of the macros. At 30% (x = 62.8 um) the nearest VSS feed point
+lay 10.2 um east of the column's centre line, and the sign-off drop analysis
+read 10.3% on VSS at ``u_height_store.u_buf1_bank0``.
 
 The two boundary-store macros (16.72 by 84 um) stand back to back against
 the north core edge, so their edges without pins abut. The east macro's pin
@@ -122,12 +135,21 @@ straps                 M8       0.32        5.4                   horizontal, ea
 
 The rails are joined to the M9 straps by via stacks of up to eight cut
 columns, and the SRAMs' M4 supply pins by a macro grid of stacks of two
-columns. The M9 straps are the block's supply pins. Rails of 18 nm carry
+columns. Every array has its cuts 78 nm apart. With the grid generator's
+own pitch of 66 nm, the V6 cuts stood 34 nm apart, and the DRC deck, which
+wants 45 nm, found 23,395 markers in the stacks. The wider pitch keeps the
+number of cuts, so the drop does not change.
+
+The M9 straps are the block's supply pins. Rails of 18 nm carry
 current only a short way, so the M9 pitch is 5.4 um per net, and each point
 of a rail is at most 2.7 um from a stack of its net. Narrower stacks put
 most of the drop into the vias (about 46 ohm from M2 to M9 for two columns).
-With eight columns the flow's own static analysis reads 2.83% on VDD and
-2.71% on VSS at SS, within the 3% limit per rail.
+With eight columns the flow's own static analysis, fed over the whole of
+the M9 straps, reads 2.34% on VDD and 2.62% on VSS at SS. The sign-off
+analysis feeds the grid at the points of the cluster grid only and adds the
+SRAMs' power, so it is the figure that counts against the 3% limit. It
+reads 2.03% on VDD and 2.04% on VSS, both at the height-store SRAM
+``u_buf1_bank0``.
 
 The M8 straps are drawn by the script rather than by the grid generator,
 which counts rails under any M8 strap as cut off from M9. Each M8 strap is
@@ -135,20 +157,78 @@ centred on a rail of its own net, so it lands on that net's stacks and
 clears the other net's stacks 0.27 um away. Signals are routed on M1 to M7
 only.
 
-Clock and scan
---------------
+Clock tree
+----------
 
-``clk`` enters at the southern end of the west edge. The tree builder makes
-a balanced tree with a skew bound of 60 ps, and the trunk from the pin to
-the first branch is routed on M6 and M7 at double width and spacing. The
-SRAM clock pins are taken off the clock net before the tree is built and
-joined to it afterwards, each through a ``BUFx8`` of its own fed from the
-clock net of the nearest register. ``ring_clk`` gets its own small tree from
-the south edge. Insertion delay must stay within 350 ps and skew within 80 ps
-at SS. Before routing, the tree builder reports 278 to 304 ps of insertion
-delay and 27 ps of skew at the ``clk`` registers, and 79 to 91 ps on
-``ring_clk``. Repair after the tree adds about 2,800 hold buffers, judged
-at both corners with a margin of 10 ps.
+``clk`` enters at the southern end of the west edge (2.3, 5.1 um). A
+``BUFx12`` at the pin drives the trunk to the root of the tree, and the
+trunk nets are routed on M6 and M7 with a rule of double width and double
+spacing. The tree builder makes a balanced tree below the root with
+``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT and a skew bound of 60 ps, and
+estimates the clock wires on M5, where they are routed.
+
+The tree builder places the root at the balance point of all the sinks,
+(82.4, 58.3) um. The plan puts the root at the centroid of the lane's
+registers, (99.7, 76.5) um. With the root moved there, the placed tree
+reached the registers 18 ps later everywhere (295 to 335 ps became 313 to
+352 ps), which breaks the limit of 350 ps, so the root stays where the tree
+builder balances it, 35 um short of the lane's centroid.
+
+The SRAM clock pins (25 fF each) are taken off the clock net before the tree
+is built, since the tree builder would give them a tree of their own far
+ahead of the registers. Afterwards each pin gets a ``BUFx8`` of its own at
+the pin, fed from the net one level above the leaf of the nearest register
+in the subtree that the pin left. The SRAM's own buffer then takes the
+place of a leaf buffer. Fed from the leaf net itself, the SRAMs were clocked
+41 to 60 ps after the register mean, and the insertion delay reached
+377.6 ps.
+
+``ring_clk`` gets its own tree of 14 buffers in three levels from its pin
+on the south edge.
+
+The routed tree, timed at SS with the extracted parasitics by ``make
+clock-check``:
+
+===========================  ==================  ===========
+figure                       measured            limit
+===========================  ==================  ===========
+``clk`` register latency     283.5 to 317.5 ps
+``clk`` register skew        34.0 ps             80 ps
+SRAM clock pins              304.4 to 323.4 ps
+insertion delay              323.4 ps            350 ps
+``ring_clk`` latency         96 to 107 ps
+===========================  ==================  ===========
+
+The ``ring_clk`` figures are the tree builder's, before routing.
+
+Repair after the tree
+---------------------
+
+After the tree the constraints are read again, so that the port budgets
+follow the built tree, and timing is repaired in both modes at once: the
+``func`` constraints at SS and FF, and the ``shift`` constraints in scenes
+of their own at SS and FF. In ``shift`` both clocks come from the tester in
+phase, so the paths from the ring's ``hold`` registers into the core's
+``copy`` registers have a hold check that ``func`` drops. The ``ring_clk``
+tree is about 200 ps shorter than the ``clk`` tree, so each of these 34
+paths needs about 150 ps of delay. The repair adds about 2,800 hold
+buffers over both modes. It works to a hold margin of 10 ps
+and a slew and capacitance margin of 15% and 10% below the libraries'
+limits, because the placed estimates run a few percent short of the
+extracted wires on long nets.
+
+Both modes hold ``scan_en`` by case analysis, and the timer gives a net
+that case analysis holds no slew at all. Repair therefore never saw the
+``scan_en`` tree, while sign-off judges its slew, and found nine scan and
+test enables at up to 409 ps against the limit of 320 ps. Limits are
+repaired once more with ``scan_en`` free after placement, after the tree
+and in the ECO (``flow/repair_scan_enable.tcl``), and the final report
+counts limit misses the same way. On the placement estimate the first two
+repairs leave 4 misses, and the ECO clears the rest on the extracted
+wires.
+
+Scan
+----
 
 After the floorplan every flip-flop is replaced by its scan twin
 (``DFFHQNx1`` to ``SDFHx1`` and so on). After the first global placement the
@@ -156,10 +236,63 @@ lane registers are cloned where needed, and eight chains are stitched by
 location along a serpentine of 5.4 um strips. Chains 0 and 1 start at the
 two reset synchronizers and continue from their reset outputs. Chain 1
 holds the ``ring_clk`` flops first and passes into the ``clk`` flops through
-one ``DLLx1`` lockup latch. No chain ends on the first stage of a
-synchronizer. Each chain drives its ``scan_out`` bit through one buffer, in
-place of the tie that the RTL gives it, and ``scan_en`` reaches every scan
-enable through a buffer tree.
+one ``DLLx1`` lockup latch. Each chain drives its ``scan_out`` bit through
+one buffer, in place of the tie that the RTL gives it, and ``scan_en``
+reaches every scan enable through a buffer tree.
+
+The first stage of every ``dmt_sync`` (a ``meta`` register) is followed in
+its chain by its own second stage, the flop whose D it drives. The first
+stage then feeds that one flop alone, on D and on SI, as a synchronizer
+must. A chain is never cut, and never changes clock, right after a first
+stage. The floorplan check (``make check-floorplan``) fails a chain that
+breaks this rule.
+
+ECO and the final files
+-----------------------
+
+``make eco`` runs ``flow/eco.tcl`` on the routed database. It times both
+modes at both corners with parasitics extracted from the routed wires. When
+an end misses hold by more than half the hold margin (5 ps), or a slew or
+capacitance limit is broken, it takes out the fill cells, repairs limits
+and hold, places the new and resized cells while the others stay locked,
+takes the wires off every net at a changed cell, routes those nets again
+and fills the rows. Otherwise the routed database passes unchanged. Either
+way it writes the final DEF, netlist and GDS (``build/dmt/final.*``), which
+sign-off reads. ``make final`` runs it and then the final timing report,
+and ``make signoff`` runs both.
+
+In the last run the routed design met hold in both modes by 0.6 ps and
+left 9 slew misses in the ``scan_en`` tree. The ECO added 1,199 buffers and
+resized 245 cells, which brought every end to the 10 ps margin and the slew
+misses to none, and the router left no marker.
+
+Hand-off views
+--------------
+
+``make views`` writes the views for chip integration into ``build/views``:
+
+===================  ==========================================================
+file                 contents
+===================  ==========================================================
+``dmt.gds``          the merged layout
+``dmt.lef``          the abstract, with every used layer blocked over the die
+``dmt.v``            the final netlist
+``dmt_SS.lib``       timing model at SS, 0.63 V, 100 C
+``dmt_FF.lib``       timing model at FF
+``dmt_SS.spef``      parasitics of the final layout
+``dmt_FF.spef``      parasitics of the final layout
+``dmt_func.sdc``     the functional constraints as timed, port budgets resolved
+``dmt_shift.sdc``    the shift constraints as timed
+===================  ==========================================================
+
+Each timing model is written in a session that reads only its own corner's
+libraries, because with both corners loaded the fast model takes the slow
+clock-to-output. The models are written from the functional constraints
+without the ``set_driving_cell`` line, since the driving cell would
+otherwise be counted into every arc. The kit has one set of extraction
+rules, so the two SPEF files hold the same parasitics. The SRAM timing
+rests on typical views, so every figure in the models that passes through
+an SRAM is an estimate.
 
 Lane registers
 --------------

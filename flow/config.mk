@@ -43,11 +43,17 @@ export MACRO_ROWS_HALO_X     = 2
 export MACRO_ROWS_HALO_Y     = 2
 export TAPCELL_TCL           = $(DMT_FLOW)/tapcell.tcl
 
-# power grid: rails on M1 and M2, straps on M8 and M9
-export PDN_TCL = $(DMT_FLOW)/pdn.tcl
+# power grid: rails on M1 and M2, straps on M8 and M9, the cluster grid feeding every fourth M9 strap
+export PDN_TCL            = $(DMT_FLOW)/pdn.tcl
+export PDN_M9_OFFSET_UM   = 3.3
+export PDN_M9_PITCH_UM    = 5.4
+export PDN_FEED_PITCH_UM  = 21.6
 
-# placement: lane cloning and scan stitching after the first global placement
+# placement: lane cloning and scan stitching after the first global placement, limits repaired
+# with a margin because placed estimates run short of the extracted wire on long nets
 export PLACE_DENSITY          = 0.62
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 10
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DMT_FLOW)/post_global_place.tcl
@@ -69,6 +75,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -max_skew 60 -apply_ndr root_only \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export DMT_SDC_PATH           = $(SDC_FILE)
+export DMT_SHIFT_SDC_PATH     = $(DMT_ROOT)/constraints/shift.sdc
 export HOLD_SLACK_MARGIN      = 10
 
 # routing: signals on M1 to M7

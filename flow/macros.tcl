@@ -46,7 +46,23 @@ set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 set stack_gap $::env(MACRO_STACK_GAP_UM)
 set column [expr {4 * $height + 3 * $stack_gap}]
-set x [snap [expr {$core_lx + 0.30 * $core_width - $width / 2}] 0.054]
+
+# Centre the column between a VDD and a VSS strap that the cluster grid feeds, picking the pair
+# in the band nearest 30% of the width. The column blocks the M8 straps over its whole height,
+# so its SRAMs draw their current along the M9 straps alone.
+set centre [expr {$core_lx + 0.30 * $core_width}]
+set best_share 1.0
+set strap_pitch $::env(PDN_M9_PITCH_UM)
+set feed [expr {$core_lx + $::env(PDN_M9_OFFSET_UM) + $strap_pitch / 4}]
+while {$feed < $core_ux} {
+  set share [expr {($feed - $core_lx) / $core_width}]
+  if {$share >= 0.25 && $share <= 0.35 && abs($share - 0.30) < abs($best_share - 0.30)} {
+    set centre $feed
+    set best_share $share
+  }
+  set feed [expr {$feed + $::env(PDN_FEED_PITCH_UM)}]
+}
+set x [snap [expr {$centre - $width / 2}] 0.054]
 set gap [expr {($core_height - $column) / 2}]
 if {$gap >= $sliver} {
   set y [expr {floor(($core_ly + $gap) / 2.16) * 2.16}]

@@ -10,14 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 3.3 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.5 -pitch $::env(PDN_M9_PITCH_UM) \
+  -offset $::env(PDN_M9_OFFSET_UM) -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 8
+
+# Space the cuts of every array 78 nm apart. pdngen's own V6 arrays leave 34 nm between cuts,
+# and the deck wants 45 nm. The other layers keep their wider rule pitch.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 8 -cut_pitch {0.078 0.078}
 
 # join the SRAMs' M4 supply pins to the M9 straps above them
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram7_128x64 fakeram_256x128} -halo {2 2 2 2}
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.078 0.078}
 pdngen
 
 # Draw the M8 straps by hand, because pdngen counts rails under any M8 strap as cut off

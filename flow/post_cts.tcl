@@ -43,8 +43,9 @@ proc subtree_root {net} {
   return $net
 }
 
-# Hang each SRAM clock pin on the register tree from a strong leaf buffer of its own,
-# fed from the leaf net of the nearest register in the subtree that the pin left.
+# Hang each SRAM clock pin on the register tree from a strong leaf buffer of its own. Feed it
+# from the net one level above the leaf of the nearest register in the subtree that the pin left,
+# so that its own buffer stands in for the leaf buffer and the SRAM is clocked with the registers.
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
 foreach entry $::dmt_sram_clocks {
   lassign $entry inst_name root_name
@@ -66,6 +67,13 @@ foreach entry $::dmt_sram_clocks {
   if {$best eq "NULL"} {
     utl::error FLW 909 "no register on $root_name near $inst_name"
   }
+  set leaf_driver NULL
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+  }
+  if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set best [[$leaf_driver findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $leaf_master "${inst_name}_clock_buffer"]
   set leaf [odb::dbNet_create $block "${inst_name}_clock"]
   [$buffer findITerm A] connect $best
@@ -77,13 +85,24 @@ foreach entry $::dmt_sram_clocks {
 }
 global_connect
 
-# time port budgets against the built tree, then repair and legalize
+# Time port budgets against the built tree in both modes. In shift both clocks come from the
+# tester in phase, so the ring-to-core paths get a hold check there that func drops.
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(DMT_SDC_PATH)
+read_sdc -mode shift $::env(DMT_SHIFT_SDC_PATH)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
 source $::env(DMT_FLOW_DIR)/repair_limits.tcl
+
+# repair limits, setup and hold over both modes, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design_helper
 repair_timing_helper
+source $::env(DMT_FLOW_DIR)/repair_scan_enable.tcl
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
+puts [format "cts: hold WNS %.1f ps over both modes, %d hold ends missed" \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]

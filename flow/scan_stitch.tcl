@@ -154,8 +154,61 @@ proc serpentine {cells core strip} {
   }]
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
-set core_order [serpentine $core_cells $core $strip]
-set ring_order [serpentine $ring_cells $core $strip]
+
+# the flop whose D a synchronizer's first stage drives, through buffers and inverters
+proc second_stage {first} {
+  set found {}
+  set frontier [list [[output_iterm $first] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend next [[output_iterm $inst] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  set found [lsort -unique $found]
+  if {[llength $found] != 1} {
+    utl::error FLW 910 "synchronizer stage [$first getName] feeds [llength $found] flops, not one"
+  }
+  return [lindex $found 0]
+}
+
+# Put each synchronizer's second stage right behind its first, so that the first stage's
+# output feeds that one flop alone, on both D and SI.
+set sync_pattern $::env(SCAN_SYNC_FIRST_STAGE)
+proc pair_stages {order sync_pattern} {
+  set follower {}
+  set taken {}
+  foreach inst $order {
+    if {![regexp $sync_pattern [$inst getName]]} continue
+    set second [second_stage $inst]
+    if {[lsearch -exact $order $second] < 0} {
+      utl::error FLW 911 "[$second getName] behind [$inst getName] is on another clock"
+    }
+    dict set follower $inst $second
+    dict set taken $second 1
+  }
+  set paired {}
+  foreach inst $order {
+    if {[dict exists $taken $inst]} continue
+    lappend paired $inst
+    if {[dict exists $follower $inst]} { lappend paired [dict get $follower $inst] }
+  }
+  puts "scan: [dict size $follower] synchronizer first stages each followed by their second"
+  return $paired
+}
+set core_order [pair_stages [serpentine $core_cells $core $strip] $sync_pattern]
+set ring_order [pair_stages [serpentine $ring_cells $core $strip] $sync_pattern]
 
 # balance lengths: chain 1 takes the ring flops first, the synchronizers count in chains 0 and 1
 set total [expr {[llength $core_cells] + [llength $ring_cells] + 4}]
@@ -174,29 +227,22 @@ if {[lindex $need 1] < 0} {
   utl::error FLW 907 "the ring flops alone overfill chain 1"
 }
 
-# cut the serpentine into pieces: chain 1 in the south, next to the ring node, then 0, 2, 3 ..
+# Cut the serpentine into pieces: chain 1 in the south, next to the ring node, then 0, 2, 3 ..
+# A piece that would end on a first stage takes its second stage too, and the last piece
+# takes what is left.
 set piece_order [list 1 0]
 for {set n 2} {$n < $chains} {incr n} { lappend piece_order $n }
 set start 0
 set members {}
 foreach n $piece_order {
-  set count [lindex $need $n]
-  dict set members $n [lrange $core_order $start [expr {$start + $count - 1}]]
-  incr start $count
-}
-
-# no chain may end on a synchronizer's first stage: swap such an end with the nearest cell before it
-set sync_pattern $::env(SCAN_SYNC_FIRST_STAGE)
-dict for {n cells} $members {
-  set last [expr {[llength $cells] - 1}]
-  for {set k $last} {$k > 0 && [regexp $sync_pattern [[lindex $cells $last] getName]]} {incr k -1} {
-    if {![regexp $sync_pattern [[lindex $cells [expr {$k - 1}]] getName]]} {
-      set moved [lindex $cells $last]
-      set cells [lreplace $cells $last $last [lindex $cells [expr {$k - 1}]]]
-      set cells [lreplace $cells [expr {$k - 1}] [expr {$k - 1}] $moved]
-    }
+  set end [expr {$start + [lindex $need $n] - 1}]
+  if {$n == [lindex $piece_order end]} {
+    set end [expr {[llength $core_order] - 1}]
+  } elseif {[regexp $sync_pattern [[lindex $core_order $end] getName]]} {
+    incr end
   }
-  dict set members $n $cells
+  dict set members $n [lrange $core_order $start $end]
+  set start [expr {$end + 1}]
 }
 
 # stitch each chain from its head to scan_out[n]

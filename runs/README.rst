@@ -7,7 +7,8 @@ FF, in ps; placement runs time with ideal clocks and estimated wires, final
 runs with the built tree and extracted parasitics. Overflow is in tracks
 after global routing, and DRC counts the markers that detailed routing
 leaves. Area is the standard-cell area without fill and taps, and the
-utilization counts cells, taps and SRAMs against the core.
+utilization counts cells, taps and SRAMs against the core. From final-4 on,
+hold covers the shift mode as well.
 
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 run                stage reached         WNS         TNS          hold    overflow  DRC   area
@@ -18,6 +19,10 @@ run                stage reached         WNS         TNS          hold    overfl
 `eqcheck-1`_       equivalence           --          --           --      --        --    no answer with unit borders
 `final-1`_         GDS                   not timed   not timed    --      620       3     11,269.9 um2, 61.2%
 `final-2`_         GDS                   +17.9       0            +5.6    379       0     11,148.6 um2, 60.7%
+`signoff-1`_       whole sign-off        +23.0       0            -154.5  --        0     same layout as final-2
+`final-3`_         GDS, first ECO        +10.1       0            +12.5   --        0     clock check failed
+`final-4`_         GDS, sign-off groups  +12.9       0            +12.6   273       0     11,201.4 um2, 60.9%
+`final-5`_         GDS, sign-off groups  +12.9       0            +12.6   273       0     11,201.5 um2, 60.9%
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -26,6 +31,10 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _eqcheck-1: eqcheck-1.rst
 .. _final-1: final-1.rst
 .. _final-2: final-2.rst
+.. _signoff-1: signoff-1.rst
+.. _final-3: final-3.rst
+.. _final-4: final-4.rst
+.. _final-5: final-5.rst
 
 Stage times
 -----------
@@ -36,20 +45,20 @@ run the stock flow on the router named in ``tools/``.
 =======================  ===========
 stage                    time
 =======================  ===========
-synthesis                68 s
-floorplan                21 s
-placement and repair     63 s
+synthesis                70 s
+floorplan                20 s
+placement and repair     75 s
 placed timing report     6 s
-equivalence check        23 s
-clock tree               62 s
-routing                  46 s
-final report and GDS     38 s
-final timing report      11 s
-early sign-off checks    3 min 49 s
+clock tree and repair    98 s
+routing                  50 s
+ECO                      44 s
+final report and GDS     30 s
+final timing report      25 s
+hand-off views           108 s
 floorplan check          23 s
 =======================  ===========
 
-The last run places 74,508 cells (without fill and taps) and six SRAMs. Its
-sign-off run has not been made, so the figures above are the flow's own.
+The last run places 75,396 cells (without fill and taps) and six SRAMs.
+Its layout was checked by sign-off group by group, not yet by a whole run.
 The SRAMs have a typical view only, so every figure that rests on their
 timing is an estimate.

@@ -83,7 +83,7 @@ proc scan_successors {net} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} {
           lappend found [list cell $inst]
-        } elseif {$master eq $::lockup_cell && $pin eq "D"} {
+        } elseif {[regsub {_[A-Z]+$} $master ""] eq $::lockup_family && $pin eq "D"} {
           lappend found [list lockup $inst]
         } elseif {[regexp {^(BUF|INV|HB)} $master] && [output_net $inst] ne "NULL"} {
           lappend next [output_net $inst]
@@ -93,6 +93,30 @@ proc scan_successors {net} {
     set frontier $next
   }
   return $found
+}
+
+# flops whose D input a net reaches through buffers and inverters
+proc data_loads {net} {
+  set found {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      if {$current eq "NULL"} continue
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend next [output_net $inst]
+        }
+      }
+    }
+    set frontier $next
+  }
+  lsort -unique $found
 }
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -118,6 +142,9 @@ if {[flow_setting MACRO_CHANNEL_UM] < $channel_min + 2 || [flow_setting MACRO_SL
   fail "setting MACRO_CHANNEL_UM or MACRO_SLIVER_UM too small"
 }
 set lockup_cell [flow_setting SCAN_LOCKUP_CELL]
+
+# repair may move the lockup latch to another threshold voltage
+set lockup_family [regsub {_[A-Z]+$} $lockup_cell ""]
 set sync_pattern [flow_setting SCAN_SYNC_FIRST_STAGE]
 set halo_x [flow_setting MACRO_ROWS_HALO_X]
 set stack_gap [flow_setting MACRO_STACK_GAP_UM]
@@ -500,6 +527,9 @@ for {set n 0} {$n < $chains} {incr n} {
         set ended 1
       }
       lockup {
+        if {$last ne "" && [regexp $sync_pattern [$last getName]]} {
+          fail "chain $n changes clock right after the synchronizer stage [$last getName]"
+        }
         incr lockups
         set lockup_pending 1
         set net [output_net $item]
@@ -516,6 +546,9 @@ for {set n 0} {$n < $chains} {incr n} {
         }
         if {$lockup_pending && $cell_domain eq $domain} {
           fail "chain $n has a lockup latch before [$item getName] with no change of clock"
+        }
+        if {$last ne "" && [regexp $sync_pattern [$last getName]] && [data_loads [output_net $last]] ne [list $item]} {
+          fail "chain $n follows the synchronizer stage [$last getName] with [$item getName], not with its second stage"
         }
         set lockup_pending 0
         set domain $cell_domain

@@ -1,0 +1,52 @@
+# Hand-off views
+
+set corner $::env(VIEWS_CORNER)
+set out $::env(VIEWS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+puts "views: $corner from $::env(VIEWS_DEF) and $::env(VIEWS_SDC)"
+
+# read one corner only, so that each view keeps its own delays
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  foreach group {SIMPLE AO OA} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+  }
+}
+read_liberty $lib_dir/fakeram7_128x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# read the final layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_128x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(VIEWS_DEF)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+
+# constraints as the block was timed
+if {[info exists ::env(VIEWS_WRITE_SDC)]} {
+  write_sdc -no_timestamp $out/$::env(VIEWS_WRITE_SDC)
+  puts "views: wrote $::env(VIEWS_WRITE_SDC)"
+  exit
+}
+
+# parasitics and the timing model of this corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/dmt_$corner.spef
+read_spef $out/dmt_$corner.spef
+write_timing_model -library_name dmt_$corner -cell_name dmt $out/dmt_$corner.lib
+puts "views: wrote dmt_$corner.spef and dmt_$corner.lib"
+
+# the abstract, once
+if {[info exists ::env(VIEWS_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $out/dmt.lef
+  puts "views: wrote dmt.lef"
+}
