@@ -17,12 +17,15 @@ view                   file
 =====================  ==============================================
 layout                 ``dmt.gds``
 abstract               ``dmt.lef``
-timing, slow corner    ``dmt_ss.lib`` (SS, 0.63 V, 100 C)
-timing, fast corner    ``dmt_ff.lib`` (FF)
+timing, slow corner    ``dmt_SS.lib`` (SS, 0.63 V, 100 C)
+timing, fast corner    ``dmt_FF.lib`` (FF)
 netlist                ``dmt.v``
-parasitics             ``dmt_ss.spef``, ``dmt_ff.spef``
+parasitics             ``dmt_SS.spef``, ``dmt_FF.spef``
 constraints            ``dmt_func.sdc``, ``dmt_shift.sdc``
 =====================  ==============================================
+
+The floorplan document (Floorplan, section "Hand-off views") says how each
+view is made.
 
 Each timing view is written in a session with only its own corner loaded,
 from constraints without the port driving cells, so that the arcs do not
