@@ -154,3 +154,23 @@ boundary store reaches its port in the same D + 11.
 
 A credit pulse at the port in cycle C is registered in C + 1 and counted in
 C + 2, when it can take part in an issue decision.
+
+Unit documents
+--------------
+
+Each unit has a document of its own under ``doc/units/``: setup (Setup
+unit), the decoder and height store (Height decoder and height store), the
+lane (Vertex lane), the walker (Walker), the assembler (Assembler) and the
+ring (Ring node). Clocks, resets, crossings, modes and the derivation of the
+port budgets are in the clocking document (Clocks and resets), and the core size,
+bands, macros, pins, power grid and clock tree in the floorplan document
+(Floorplan).
+
+Size
+----
+
+The first synthesis of the full RTL counted 62,681 cells with ``LANES`` at
+1, against the estimate of about 52,000 placed cells; the routed design
+places 75,396 cells. A second lane would add about 38,000 cells, so
+``LANES`` stays at 1, the value whose count lies nearest the estimate. The
+count by unit is in the run record of the first synthesis (``runs/``).
