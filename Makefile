@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG ?= signoff/dmt.toml
 SIGNOFF_CORES  ?= 4
 
-.PHONY: all bench coverage model ci signoff
+.PHONY: all bench coverage model ci signoff check-routed
 
 all: final
 
@@ -32,10 +32,15 @@ signoff:
 	$(MAKE) final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
-	for check in four-state scan-shift slvt clock-check; do \
+	for check in check-routed four-state scan-shift slvt clock-check; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# the floorplan and scan check again, on the routed design
+check-routed:
+	CHECK_DEF=build/dmt/final.def CHECK_NETLIST=build/dmt/synth.v \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 include tools/flow.mk
 include tools/checks.mk

@@ -23,6 +23,7 @@ run                stage reached         WNS         TNS          hold    overfl
 `final-3`_         GDS, first ECO        +10.1       0            +12.5   --        0     clock check failed
 `final-4`_         GDS, sign-off groups  +12.9       0            +12.6   273       0     11,201.4 um2, 60.9%
 `final-5`_         GDS, sign-off groups  +12.9       0            +12.6   273       0     11,201.5 um2, 60.9%
+`signoff-2`_       whole sign-off        +18.9       0            +11.5   --        0     same layout as final-5, PASS
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -35,6 +36,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _final-3: final-3.rst
 .. _final-4: final-4.rst
 .. _final-5: final-5.rst
+.. _signoff-2: signoff-2.rst
 
 Stage times
 -----------

@@ -470,7 +470,7 @@ for {set n 0} {$n < $chains} {incr n} {
   if {$n < 2} {
     set frontier [list $net]
     set first ""
-    for {set depth 0} {$depth < 4 && $first eq ""} {incr depth} {
+    for {set depth 0} {$depth < 12 && $first eq ""} {incr depth} {
       set next {}
       foreach current $frontier {
         foreach iterm [$current getITerms] {
@@ -485,7 +485,7 @@ for {set n 0} {$n < $chains} {incr n} {
     set second ""
     if {$first ne ""} {
       set frontier [list [output_net $first]]
-      for {set depth 0} {$depth < 3 && $second eq ""} {incr depth} {
+      for {set depth 0} {$depth < 12 && $second eq ""} {incr depth} {
         set next {}
         foreach current $frontier {
           foreach iterm [$current getITerms] {
