@@ -75,13 +75,14 @@ module dmt_ring (
   // select the register that a read returns
   reg  [31:0] target;
   wire [2:0]  status_seen;
+  wire        target_pending;
   reg  [31:0] read_value;
 
   always @(*) begin
     case (message_address)
       ADDR_ID:     read_value = ID_VALUE;
       ADDR_TARGET: read_value = target;
-      ADDR_STATUS: read_value = {29'd0, status_seen};
+      ADDR_STATUS: read_value = {28'd0, target_pending, status_seen};
       default:     read_value = 32'd0;
     endcase
   end
@@ -210,6 +211,10 @@ module dmt_ring (
       end
     end
   end
+
+  // The core holds the latest TARGET once its acknowledge of the last offer
+  // is seen and nothing newer waits. A core reset shows here through loaded.
+  assign target_pending = pending || flush_owed || flushing || (request && !acknowledge_seen) || !loaded_seen;
 
   // load the hold register as the request rises
   wire        hold_clk;

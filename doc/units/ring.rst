@@ -51,15 +51,17 @@ arrived before the gap as it would in a whole message.
 Registers
 ---------
 
-=============  =========  ==========  ===========================================
-register       domain     reset       built as
-=============  =========  ==========  ===========================================
-``ID``         none       constant    0x444D5401, wired into the read mux
-``TARGET``     ring       0x38800000  32 flip-flops behind a clock gate,
-                                      enabled by a write or by the ring reset
-``STATUS``     core       0           three sticky bits in the core domain,
-                                      read through a synchronizer
-=============  =========  ==========  ===========================================
+=================  =========  ==========  ===========================================
+register           domain     reset       built as
+=================  =========  ==========  ===========================================
+``ID``             none       constant    0x444D5401, wired into the read mux
+``TARGET``         ring       0x38800000  32 flip-flops behind a clock gate,
+                                          enabled by a write or by the ring reset
+``STATUS``         core       0           three sticky bits in the core domain,
+                                          read through a synchronizer
+``STATUS`` bit 3   ring       1           ``TARGET`` pending, formed from the
+                                          transfer's own state
+=================  =========  ==========  ===========================================
 
 ``err_set`` pulses set the ``STATUS`` bits on ``clk``. Only a core reset
 clears them. The ring reads them through a two-flop synchronizer, so a bit
@@ -98,6 +100,13 @@ acknowledge, and the core never holds a mixture of two values.
 
 Both synchronizers have no reset, so that each side sees the true level of
 the other as soon as its own reset ends.
+
+``STATUS`` bit 3 is 1 while a write waits to be offered (``pending``), while
+a flush is owed or open, while ``request`` is high and its acknowledge not
+yet seen, and while the synchronized ``loaded`` is low. Once the ring sees
+the acknowledge of its last offer, the core has captured ``hold``, which is
+then the latest ``TARGET``, so the bit falls. A core reset drops ``loaded``,
+which the ring sees two or three ``ring_clk`` cycles later.
 
 A ring reset can cut a request short while the core is still taking it in.
 The ring therefore starts with a flush after every reset, which is a
