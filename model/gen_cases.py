@@ -2,6 +2,7 @@
 # Case sets for the tessellator testbench
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -594,6 +595,24 @@ def alt():
     return cases
 
 
+def levels():
+    cases = CaseSet("levels", 111)
+    rng = cases.rng
+
+    # Build one base triangle per triple of edge levels, highest L first. Sides of
+    # 0.25 to 0.4 give d2 of at least 2^-4, well above T*4^4 = 2^-6, so every raw
+    # level is 5 and the cap alone sets the edge level.
+    for level in range(5, 0, -1):
+        for caps in itertools.product(range(level + 1), repeat=3):
+            if max(caps) != level:
+                continue
+            sides = tuple(rng.uniform(0.25, 0.4) for _ in range(3))
+            cases.shape(rng.uniform(-0.6, 0.6), rng.uniform(-0.6, 0.6), sides, rng.uniform(0, 2 * math.pi), level,
+                        caps=caps, expect=(level, caps), note="caps %d%d%d" % caps)
+    cases.expected_status = 0
+    return cases
+
+
 def seed_position(target_bits, w, axis):
     """Clip position whose screen coordinate on one axis reaches target_bits with 1/w rounded, and
     falls short of it with 1/w one ulp low. None if no such coordinate exists for this w."""
@@ -771,7 +790,7 @@ def target_nan():
 
 
 SETS = [workload, mixed, stitch, errors, alt, special, target_flushed, target_negative, target_infinite,
-        target_nan]
+        target_nan, levels]
 
 
 def corner_rounding_note(cases):
@@ -811,6 +830,11 @@ def main(argv=None):
             print("%s: levels %s, with the default target %s" % (cases.name, alt_levels, default_levels))
             if alt_levels == default_levels:
                 problems.append("the alternative target gives the default levels")
+        if cases.name == "levels":
+            short = [index for index, result in enumerate(cases.results) if result.raw_levels != [5, 5, 5]]
+            print("%s: %d base triangles with a raw level below 5" % (cases.name, len(short)))
+            if short:
+                problems.append("raw level below 5 in base triangles %s" % short)
         for problem in problems:
             print("%s: %s" % (cases.name, problem))
         if problems:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Self-checks of the reference model
 
+import itertools
 import os
 import random
 import shutil
@@ -17,7 +18,7 @@ from dmt_model import FP16, FP32
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 SET_STATUS = {"workload": 0, "mixed": 4, "stitch": 0, "errors": 7, "alt": 0, "special": 0,
-              "target_flushed": 0, "target_negative": 0, "target_infinite": 0, "target_nan": 0}
+              "target_flushed": 0, "target_negative": 0, "target_infinite": 0, "target_nan": 0, "levels": 0}
 
 # Sets in which NaN or infinite results can give two vertices of one micro-triangle the same position
 EQUAL_POSITIONS = {"errors", "special", "target_flushed", "target_negative", "target_infinite", "target_nan"}
@@ -350,34 +351,167 @@ def test_full_lattices():
         assert len(vertices) == model.lattice_size(level)
 
 
+def doubled_area(triangle):
+    (i0, j0), (i1, j1), (i2, j2) = triangle
+    return (i1 - i0) * (j2 - j0) - (j1 - j0) * (i2 - i0)
+
+
+def edge_points(level, edge, step):
+    """Lattice points of base edge k at multiples of step from vertex k, in winding order."""
+    side = 1 << level
+    points = []
+    for n in range(0, side + 1, step):
+        points.append(((n, 0), (side - n, n), (0, side - n))[edge])
+    return points
+
+
+def triangulation_problems(level, edge_levels, triangles):
+    """Ways in which triangles fail to tile the level-L base triangle with the given edge levels."""
+    side = 1 << level
+    problems = []
+
+    # Find triangles sent twice, rotations included
+    seen = {}
+    for triangle in triangles:
+        first = triangle.index(min(triangle))
+        key = tuple(triangle[first:]) + tuple(triangle[:first])
+        seen[key] = seen.get(key, 0) + 1
+    for key, count in sorted(seen.items()):
+        if count > 1:
+            problems.append("%s sent %d times" % (key, count))
+
+    # Check lattice bounds and winding
+    for triangle in triangles:
+        if any(i < 0 or j < 0 or i + j > side for i, j in triangle):
+            problems.append("%s leaves the base triangle" % (triangle,))
+        if doubled_area(triangle) <= 0:
+            problems.append("%s is degenerate or turned over" % (triangle,))
+
+    # Sum the area
+    area = sum(doubled_area(triangle) for triangle in triangles)
+    if area != 4 ** level:
+        problems.append("area %d, expected %d" % (area, 4 ** level))
+
+    # Match every directed side with its reverse
+    sides = {}
+    for triangle in triangles:
+        for n in range(3):
+            key = (triangle[n], triangle[(n + 1) % 3])
+            sides[key] = sides.get(key, 0) + 1
+    open_sides = set()
+    for (a, b), count in sorted(sides.items()):
+        if count > 1:
+            problems.append("side %s-%s used %d times" % (a, b, count))
+        if (b, a) not in sides:
+            open_sides.add((a, b))
+
+    # Compare the open sides with the kept segments of the three edges
+    kept = set()
+    for edge in range(3):
+        points = edge_points(level, edge, 1 << (level - edge_levels[edge]))
+        kept.update(zip(points, points[1:]))
+    for a, b in sorted(open_sides - kept):
+        problems.append("side %s-%s has no reverse and is not a kept segment" % (a, b))
+    for a, b in sorted(kept - open_sides):
+        problems.append("kept segment %s-%s is not an outer side" % (a, b))
+
+    # Count the vertices used on each edge
+    used = {vertex for triangle in triangles for vertex in triangle}
+    for edge in range(3):
+        count = len(used & set(edge_points(level, edge, 1)))
+        if count != (1 << edge_levels[edge]) + 1:
+            problems.append("edge %d holds %d vertices, expected %d"
+                            % (edge, count, (1 << edge_levels[edge]) + 1))
+    return problems
+
+
+def decimated_mesh(level, edge_levels):
+    triangles = []
+    for triangle in model.lattice_triangles(level):
+        moved = tuple(model.snap(level, edge_levels, vertex) for vertex in triangle)
+        if len(set(moved)) == 3:
+            triangles.append(moved)
+    return triangles
+
+
+def edge_level_triples(level):
+    return [edges for edges in itertools.product(range(level + 1), repeat=3) if max(edges) == level]
+
+
 def test_decimation_is_clean():
     checked = 0
     for level in range(6):
-        for e0 in range(level + 1):
-            for e1 in range(level + 1):
-                for e2 in range(level + 1):
-                    edges = (e0, e1, e2)
-                    if max(edges) != level:
-                        continue
-                    kept = []
-                    for triangle in model.lattice_triangles(level):
-                        moved = [model.snap(level, edges, vertex) for vertex in triangle]
-                        if len(set(moved)) < 3:
-                            continue
-                        (i0, j0), (i1, j1), (i2, j2) = moved
-                        assert (i1 - i0) * (j2 - j0) - (j1 - j0) * (i2 - i0) > 0, (edges, triangle)
-                        kept.append(moved)
-                    used = {vertex for triangle in kept for vertex in triangle}
-                    for edge in range(3):
-                        on_edge = [v for v in used if model.edge_step(level, edge, *v) is not None]
-                        assert len(on_edge) == (1 << edges[edge]) + 1, (edges, edge)
+        for edges in edge_level_triples(level):
+            problems = triangulation_problems(level, edges, decimated_mesh(level, edges))
+            assert not problems, (level, edges, problems[:5])
+            checked += 1
+    print("  %d edge-level triples tile their base triangle" % checked)
+    assert checked == 216
 
-                    # The kept triangles tile the base triangle
-                    area = sum((t[1][0] - t[0][0]) * (t[2][1] - t[0][1]) - (t[1][1] - t[0][1]) * (t[2][0] - t[0][0])
-                               for t in kept)
-                    assert area == 4 ** level, (edges, area)
-                    checked += 1
-    print("  %d edge-level combinations" % checked)
+
+def own_edge_mesh(level, edge_levels):
+    """Mesh in which a stitch pass snaps its strip onto its own edge only."""
+    stitched = [edge for edge in range(3) if edge_levels[edge] < level - 3]
+    triangles = []
+    for triangle in model.lattice_triangles(level):
+        owners = [edge for edge in stitched
+                  if any(model.edge_step(level, edge, *vertex) not in (None, 0, 1 << level) for vertex in triangle)]
+        levels = edge_levels
+        if owners:
+            levels = tuple(edge_levels[edge] if edge == owners[0] else level for edge in range(3))
+        moved = tuple(model.snap(level, levels, vertex) for vertex in triangle)
+        if len(set(moved)) == 3:
+            triangles.append(moved)
+    return triangles
+
+
+# L 5 with edge 0 stitched, whose row end (0, 1) must move to (0, 2) on edge 2 at level 4
+STITCH_BESIDE_DECIMATED = (5, (0, 5, 4))
+
+
+def test_triangulation_check_catches_bad_meshes():
+    level, edges = STITCH_BESIDE_DECIMATED
+    good = decimated_mesh(level, edges)
+    assert not triangulation_problems(level, edges, good)
+
+    # Leave the row end of the stitch pass on the neighbouring decimated edge
+    problems = triangulation_problems(level, edges, own_edge_mesh(level, edges))
+    print("  L 5, edges 0 5 4, own-edge snap: %d problems, first %s" % (len(problems), problems[:3]))
+    assert problems
+
+    # Repeat at every triple where a stitched edge meets another decimated edge
+    changed = []
+    exposed = []
+    for level in range(6):
+        for triple in edge_level_triples(level):
+            stitched = [edge for edge in range(3) if triple[edge] < level - 3]
+            if any(triple[other] < level for edge in stitched for other in range(3) if other != edge):
+                exposed.append((level, triple))
+            wrong = own_edge_mesh(level, triple)
+            if sorted(wrong) == sorted(decimated_mesh(level, triple)):
+                continue
+            changed.append((level, triple))
+            assert triangulation_problems(level, triple, wrong), (level, triple)
+    two_stitched = sum(1 for level, triple in changed if sum(e < level - 3 for e in triple) == 2)
+    print("  own-edge snap changes the mesh and is caught at %d triples, %d of them with two stitched edges"
+          % (len(changed), two_stitched))
+    assert changed == exposed, sorted(set(changed) ^ set(exposed))
+
+    # Send one triangle twice, as it is and rotated
+    level, edges = STITCH_BESIDE_DECIMATED
+    corner = next(triangle for triangle in good if (0, 0) in triangle)
+    problems = triangulation_problems(level, edges, good + [corner])
+    print("  one triangle twice: %s" % problems[:3])
+    assert problems
+    rotated = corner[1:] + corner[:1]
+    problems = triangulation_problems(level, edges, good + [rotated])
+    print("  one triangle twice, rotated: %s" % problems[:3])
+    assert problems
+
+    # Leave one triangle out
+    problems = triangulation_problems(level, edges, [triangle for triangle in good if triangle != corner])
+    print("  one triangle left out: %s" % problems[:3])
+    assert problems
 
 
 # Case sets
@@ -391,10 +525,18 @@ def case_sets():
     return prefixes
 
 
+# Runs of the case sets, kept because several checks read each one. Callers
+# get copies of the lists, since a check may replace an entry.
+LOADED = {}
+
+
 def load(prefix):
-    config = model.read_hex(prefix + ".cfg.hex")
-    results = model.run_stream(model.read_hex(prefix + ".bt.hex"), model.read_hex(prefix + ".cb.hex"), config[0])
-    return config, results
+    if prefix not in LOADED:
+        config = model.read_hex(prefix + ".cfg.hex")
+        results = model.run_stream(model.read_hex(prefix + ".bt.hex"), model.read_hex(prefix + ".cb.hex"), config[0])
+        LOADED[prefix] = (config, results)
+    config, results = LOADED[prefix]
+    return list(config), list(results)
 
 
 def geometric_neighbours(results):
@@ -465,6 +607,57 @@ def test_case_sets_not_degenerate():
                 assert (i1 - i0) * (j2 - j0) - (j1 - j0) * (i2 - i0) > 0, (name, index, triangle)
                 if name not in EQUAL_POSITIONS:
                     assert len({result.positions[vertex] for vertex in triangle}) == 3, (name, index, triangle)
+
+
+def test_case_sets_tile_base_triangles():
+    for prefix in case_sets():
+        _, results = load(prefix)
+        name = os.path.basename(prefix)
+        for index, result in enumerate(results):
+            problems = triangulation_problems(result.level, result.edge_levels, result.triangles)
+            assert not problems, (name, index, result.edge_levels, problems[:5])
+        print("  %s: %d base triangles" % (name, len(results)))
+
+
+def levels_set_problems(results):
+    """The levels set holds every edge-level triple of L 1 to 5 once, from its caps, in order of falling L."""
+    problems = []
+    expected = [(level, triple) for level in range(5, 0, -1) for triple in edge_level_triples(level)]
+    found = [(result.level, tuple(result.edge_levels)) for result in results]
+    missing = sorted(set(expected) - set(found))
+    if missing:
+        problems.append("%d base triangles against %d triples, missing %s" % (len(found), len(expected), missing[:5]))
+    elif found != expected:
+        first = next((index for index, (a, b) in enumerate(zip(found, expected)) if a != b), len(expected))
+        problems.append("triples out of order or repeated from base triangle %d" % first)
+    for index, result in enumerate(results):
+        if result.raw_levels != [5, 5, 5]:
+            problems.append("triangle %d: raw levels %s" % (index, result.raw_levels))
+        if result.micromap != result.level or tuple(result.caps) != tuple(result.edge_levels):
+            problems.append("triangle %d: M %d and caps %s do not set L and the edge levels"
+                            % (index, result.micromap, result.caps))
+    return problems
+
+
+def test_levels_set_covers_every_triple():
+    _, results = load(os.path.join(CASES, "levels"))
+    problems = levels_set_problems(results)
+    assert not problems, problems[:5]
+    counts = [sum(1 for result in results if result.level == level) for level in range(5, 0, -1)]
+    print("  %d base triangles, %s for L 5 to 1" % (len(results), counts))
+
+    # Leave out one triple, then swap the first and last triangles
+    level, edges = STITCH_BESIDE_DECIMATED
+    left_out = next(index for index, result in enumerate(results)
+                    if (result.level, result.edge_levels) == (level, edges))
+    problems = levels_set_problems(results[:left_out] + results[left_out + 1:])
+    print("  without L 5, edges 0 5 4: %s" % problems)
+    assert problems
+    swapped = list(results)
+    swapped[0], swapped[-1] = swapped[-1], swapped[0]
+    problems = levels_set_problems(swapped)
+    print("  first and last swapped: %s" % problems)
+    assert problems
 
 
 def test_corner_rounding_pair():
