@@ -22,7 +22,7 @@ define run_check
   esac
 endef
 
-.PHONY: four-state scan-shift slvt clock-check
+.PHONY: four-state scan-shift slvt clock-check levels
 
 # four-state simulation of the RTL from reset, with a few base triangles
 FOUR_STATE_SET       ?= mixed
@@ -35,6 +35,11 @@ four-state:
 	  timeout 1200 $(POPPY) sim -f $(CHECKS_BUILD)/four_state/files.f --top four_state_tb \
 	  --timescale 1ns/1ps --threads $(CHECK_THREADS) --cache $(CHECKS_BUILD)/four_state/cache \
 	  +set=$(FOUR_STATE_SET) +triangles=$(FOUR_STATE_TRIANGLES) < /dev/null,FOUR-STATE PASS)
+
+# the levels set on the RTL in the four-state simulator: one base triangle for every triple of edge
+# levels, checked bit for bit against the model; too long for the sign-off bench's time budget
+levels:
+	tools/run_bench_sim.sh levels
 
 # scan shift through every chain of the stitched netlist, cells modelled from Liberty
 SCAN_NETLIST ?= $(firstword $(wildcard build/dmt/final.v build/dmt/place.v))

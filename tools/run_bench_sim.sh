@@ -23,7 +23,8 @@ else
     for path in rtl/*.v tests/models/*.v tests/tb_pkg.sv tests/tb_prim_setup.sv tests/tb_ring_agent.sv tests/dmt_tb.sv; do
       echo "file $path"
     done
-    for entry in workload mixed stitch errors stress "stress +seed=2" core_reset ring_reset ring_traffic reset_races special; do
+    for entry in workload mixed stitch errors stress "stress +seed=2" core_reset ring_reset ring_traffic reset_races special \
+        starve credit_delay reset_idle target_status; do
       echo "run +test=$entry"
     done
   } > "$build/sources.txt"
