@@ -4,8 +4,11 @@ Project checks
 Four targets of the specification are not measured by the sign-off command:
 a four-state simulation in which no control output is unknown after reset, a
 scan shift through every chain, the SLVT share of the cells, and the clock
-insertion delay and skew. Each has a script of its own and a make target,
-defined in ``tools/checks.mk``. You run them from the project root:
+insertion delay and skew. Two more checks follow the design rules: every
+register with a reset must be clocked during the reset, and every triple of
+edge levels must give the model's micro-triangles on the RTL. Each has a
+script of its own and a make target, defined in ``tools/checks.mk`` or in
+the ``Makefile``. You run them from the project root:
 
 .. code-block:: sh
 
@@ -13,6 +16,8 @@ defined in ``tools/checks.mk``. You run them from the project root:
    make scan-shift
    make slvt
    make clock-check
+   make gated-reset
+   make levels
 
 Every check prints its progress as it runs and ends on a verdict. It exits
 non-zero when the design misses the bar, and also when it cannot run: a
@@ -26,11 +31,14 @@ target         reads                                    bar
 four-state     RTL, ``tests/models``, ``tests/cases``   no control output unknown after reset, no
                                                         data output unknown while its valid is high
 scan-shift     stitched netlist (``build/dmt/final.v``  every chain shows the shifted pattern at
-               or ``place.v``), Liberty at SS          ``scan_out`` after exactly its length
+               or ``place.v``), Liberty at SS           ``scan_out`` after exactly its length
 slvt           layout (``build/dmt/final.def`` or       SLVT at most 28% of cells
                ``place.def``)
 clock-check    final netlist, SPEF, ``constraints/      insertion delay at most 350 ps and skew at
                func.sdc``, Liberty at SS                most 80 ps
+gated-reset    synthesized netlist (``build/dmt/        no register that a synchronized reset reaches
+               synth.v``), Liberty at SS                sits behind a clock gate that it does not reach
+levels         RTL, ``tests/cases/levels.*``            run ``levels`` of the testbench passes
 =============  =======================================  ===========================================
 
 You can point a check at another input with a make variable, for example
@@ -131,6 +139,32 @@ skew             largest minus smallest latency over registers   80 ps
 The script prints both figures with the earliest and latest register, and
 ends on ``clock: PASS`` or on a ``clock: FAIL`` line for each bar missed.
 
+Reset reach
+-----------
+
+``scripts/check_gated_reset.py`` reads the flat netlist with the same parser
+and Liberty functions as the scan tracer. It starts at the outputs of the
+two reset synchronizers and follows every net forward through combinational
+cells. Each register that it reaches at a pin other than its clock takes a
+reset. A clock gate that it reaches at any pin counts as opened by the
+reset. The clock pin of each such register is then traced back through
+buffers and inverters to a clock port, which passes, or to a clock gate,
+which passes only when the reset reached that gate. Any other clock driver,
+or a register without a single clock pin, fails the check. It ends on
+``gated-reset: PASS`` with the number of registers that take a reset, split
+into those on a free clock and those behind a gate. The check is structural,
+so it does not show that the reset forces an enable high. The testbench run
+``reset_idle`` shows that the reset takes effect with the units idle.
+
+Levels set
+----------
+
+``make levels`` runs the testbench with ``+test=levels`` in the four-state
+simulator through ``tools/run_bench_sim.sh``. The set has one base
+triangle for each of the 215 triples of edge levels with a largest level of
+1 to 5, and the run compares every micro-triangle with the model bit for bit
+as the other runs do (Verification). It passes on ``BENCH PASS``.
+
 Seen to fail
 ------------
 
@@ -150,4 +184,7 @@ slvt           DEF with every RVT cell renamed to SLVT                     SLVT 
 slvt           DEF with one component line removed                         component count differs, fails
 clock-check    SPEF without the clock nets                                 two clock nets without parasitics, fails
 clock-check    SPEF with the clock wires' resistance raised 400 times      insertion delay and skew above the bars
+gated-reset    ``tests/cases/gated_reset_bad.v``: a register with a        1 register behind a gate that stays closed
+               synchronous reset behind a gate enabled by data alone       in reset, fails; ``make gated-reset`` runs
+                                                                           this first every time
 =============  ==========================================================  ============================================

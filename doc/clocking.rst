@@ -27,6 +27,21 @@ a domain resets synchronously from that output, or has no reset when it
 holds only data. The two synchronizers are the only cells with an
 asynchronous input.
 
+A synchronous reset acts only on a clock edge, so no flip-flop with a reset
+sits behind a clock gate that can be closed during the reset. Every such
+flip-flop runs on the free clock of its domain, except the ``TARGET``
+register, whose gate the ring reset opens. The registers behind the unit and
+lane-stage gates hold only data, which is used only under a valid flag on
+the free clock, so their contents after power-up or a reset do not matter.
+``make gated-reset`` checks this on the synthesized netlist: it follows each
+synchronized reset forward through the logic and fails on any register that
+it reaches behind a gate whose enable the reset does not reach. It first
+runs on a small netlist with such a register (``tests/cases/gated_reset_bad.v``)
+and must reject it. The check is structural: it shows that the reset reaches
+a gate's enable, not that it forces the gate open. That the reset takes
+effect with every unit idle and its gate closed is shown by the bench run
+``reset_idle`` (Verification, section Runs).
+
 Each synchronizer is built from two ``DFFASRHQNx1_ASAP7_75t_L`` cells with a
 scan mux ahead of the first, and heads a scan chain (chain 0 for ``clk`` and
 chain 1 for ``ring_clk``). The first cell is preset and the second cleared
