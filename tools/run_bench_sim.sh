@@ -24,7 +24,7 @@ else
       echo "file $path"
     done
     for entry in workload mixed stitch errors stress "stress +seed=2" core_reset ring_reset ring_traffic reset_races special \
-        starve credit_delay reset_idle target_status; do
+        credits; do
       echo "run +test=$entry"
     done
   } > "$build/sources.txt"
