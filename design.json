@@ -80,7 +80,8 @@
       "+test=ring_reset",
       "+test=ring_traffic",
       "+test=reset_races",
-      "+test=special"
+      "+test=special",
+      "+test=credits"
     ],
     "timescale": "1ns/1ps"
   },

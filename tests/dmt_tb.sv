@@ -20,7 +20,7 @@ module dmt_tb;
 
   localparam int MAX_BEATS = 3072;
   localparam int MAX_BLOCK_BEATS = 8192;
-  localparam int MAX_MICRO = 65536;
+  localparam int MAX_MICRO = 131072;
   localparam int MAX_SHARED = 1024;
 
   // clocks and resets
@@ -154,6 +154,8 @@ module dmt_tb;
   bit scan_shifting = 0;
   longint bt_accepted = 0;
   longint cb_accepted = 0;
+  longint bt_beat_limit = -1;
+  longint cb_beat_limit = -1;
   longint core_reset_begin = 2;
   longint core_reset_end = 64'sh7FFF_FFFF_FFFF_FFFF;
   Random stream_random = new(1, 5);
@@ -200,6 +202,7 @@ module dmt_tb;
       progress($sformatf("first cb beat after the core reset accepted in cycle %0d", now));
 
     if (bt_queue.size() > 0 && cycle >= stream_start && cycle >= bt_hold_until
+        && (bt_beat_limit < 0 || bt_accepted < bt_beat_limit)
         && ((bt_valid && !bt_taken) || !stream_random.chance(bt_gap_percent))) begin
       bt_valid <= 1;
       bt_data <= bt_queue[0];
@@ -208,6 +211,7 @@ module dmt_tb;
       bt_data <= {stream_random.wide(), stream_random.wide()};
     end
     if (cb_queue.size() > 0 && cycle >= stream_start && cycle >= cb_hold_until
+        && (cb_beat_limit < 0 || cb_accepted < cb_beat_limit)
         && ((cb_valid && !cb_taken) || !stream_random.chance(cb_gap_percent))) begin
       cb_valid <= 1;
       cb_data <= cb_queue[0];
@@ -605,9 +609,11 @@ module dmt_tb;
     bit [31:0] value;
     wait_ring_cycles(SETTLE_RING_CYCLES);
     ring_read(ADDRESS_STATUS, value);
+    if (value[3])
+      fail($sformatf("STATUS read %08h, TARGET still pending after the ring has settled", value));
     if ((value[2:0] & status_required) != status_required)
       fail($sformatf("STATUS read %08h, expected bits %03b set", value, status_required));
-    else if (status_may == status_required && value != {29'b0, status_required})
+    else if (status_may == status_required && value[2:0] != status_required)
       fail($sformatf("STATUS read %08h, expected %08h", value, status_required));
     else
       progress($sformatf("STATUS read %08h", value));
@@ -660,7 +666,10 @@ module dmt_tb;
     core_reset_end = 64'sh7FFF_FFFF_FFFF_FFFF;
     bt_queue.delete();
     cb_queue.delete();
+    bt_beat_limit = -1;
+    cb_beat_limit = -1;
     primitive_setup.clear();
+    pending_core_reset_end = 64'sh7FFF_FFFF_FFFF_FFFF;
     status_earlier = status_earlier | status_may;
     status_may = 0;
     status_required = 0;
@@ -680,6 +689,7 @@ module dmt_tb;
     primitive_setup.last_activity = cycle;
     bt_accepted = 0;
     cb_accepted = 0;
+    pending_core_reset_end = ring_cycle + 1 + TARGET_PENDING_RING_CYCLES;
     progress($sformatf("core reset released, first cycle after it is %0d", cycle + 1));
   endtask
 
@@ -689,6 +699,7 @@ module dmt_tb;
     ring_rst_n = 0;
     ring.abort();
     ring.offer_in_reset = offer_during;
+    pending_ring_reset_end = 64'sh7FFF_FFFF_FFFF_FFFF;
     progress($sformatf("ring reset asserted in ring cycle %0d", ring_cycle));
   endtask
 
@@ -699,6 +710,7 @@ module dmt_tb;
     ring.offer_through = ring.offer_in_reset ? ring_cycle : -1;
     ring.offer_in_reset = 0;
     ring.start_cycle = ring_cycle + 1;
+    pending_ring_reset_end = ring_cycle + 1 + TARGET_PENDING_RING_CYCLES;
     progress($sformatf("ring reset released, first ring cycle after it is %0d", ring_cycle + 1));
   endtask
 
@@ -1180,8 +1192,409 @@ module dmt_tb;
     check_status();
   endtask
 
+  // Hold back the credits of one port, then wait for output again. The gap after the credits return
+  // is printed but not judged, because a level-5 base triangle after short ones also waits for its
+  // block to be decoded.
+  localparam int L4_FRESH_VERTICES = 153;
+
+  task automatic starve_port(int port, int length, string where);
+    longint released;
+    progress($sformatf("starve %s for %0d cycles, %s", primitive_setup.port_name(port), length, where));
+    primitive_setup.credit_hold[port] = 1;
+    wait_cycles(length);
+    primitive_setup.credit_hold[port] = 0;
+    released = cycle;
+    while (primitive_setup.open_triangles > 0 && primitive_setup.last_activity <= released) begin
+      @(posedge clk);
+      check_stall($sformatf("starve %s", primitive_setup.port_name(port)));
+    end
+    progress($sformatf("output again %0d cycles after the credits of %s came back", cycle - released,
+                       primitive_setup.port_name(port)));
+  endtask
+
+  // Pick the next base triangle whose start is still to come, or -1 when the pass has none. In the
+  // workload set every base triangle sends 153 fresh vertices, so its first vertex is found by counting
+  // vtx0 beats. In other sets a level-4 or level-5 base triangle is started from the last
+  // micro-triangle of the one before it.
+  function automatic int next_start(Pass pass, bit counted, longint pass_vertices);
+    longint seen;
+    int index;
+    if (counted) begin
+      seen = primitive_setup.vertex_count[0] - pass_vertices;
+      index = int'((seen + L4_FRESH_VERTICES - 1) / L4_FRESH_VERTICES);
+      if (index >= pass.count)
+        return -1;
+      primitive_setup.mark_cycle = -1;
+      primitive_setup.mark_count = pass_vertices + longint'(index) * L4_FRESH_VERTICES + 1;
+      return index;
+    end
+    for (int n = 1; n < pass.count; n++)
+      if (pass.set.micro_count[pass.first + n] > 64 && pass.triangles[n - 1].arrived < pass.triangles[n - 1].expected)
+        return n;
+    return -1;
+  endfunction
+
+  task automatic wait_start(Pass pass, bit counted, int index, output longint at);
+    if (counted) begin
+      while (primitive_setup.mark_cycle < 0) begin
+        @(posedge clk);
+        check_stall("starve");
+      end
+      at = primitive_setup.mark_cycle;
+    end else begin
+      while (pass.triangles[index - 1].arrived < pass.triangles[index - 1].expected) begin
+        @(posedge clk);
+        check_stall("starve");
+      end
+      at = pass.triangles[index - 1].last_cycle;
+    end
+  endtask
+
+  task automatic starve_set(CaseSet set, bit counted, int phases[4]);
+    int ports[4] = '{1, 0, 2, 3};
+    int lengths[4] = '{46, 64, 100, 300};
+    Pass pass;
+    longint pass_vertices;
+    longint at;
+    int index;
+    string where;
+    BaseTriangle earlier;
+    foreach (ports[p]) begin
+      pass = send_set(set);
+      pass_vertices = primitive_setup.vertex_count[0];
+      foreach (lengths[l])
+        foreach (phases[h]) begin
+          index = next_start(pass, counted, pass_vertices);
+          while (index < 0) begin
+            wait_done(set.name);
+            check_pass(pass);
+            pass = send_set(set);
+            pass_vertices = primitive_setup.vertex_count[0];
+            index = next_start(pass, counted, pass_vertices);
+          end
+          wait_start(pass, counted, index, at);
+          while (cycle < at + phases[h])
+            @(posedge clk);
+          where = $sformatf("%0d cycles after the first vertex of %s", phases[h], pass.triangles[index].name());
+          if (!counted) begin
+            earlier = pass.triangles[index - 1];
+            where = $sformatf("%0d cycles after the last micro-triangle of %s, in %s with %0d micro-triangles",
+                              phases[h], earlier.name(), pass.triangles[index].name(),
+                              pass.triangles[index].expected);
+          end
+          starve_port(ports[p], lengths[l], where);
+        end
+      wait_done(set.name);
+      check_pass(pass);
+    end
+  endtask
+
+  task automatic run_starve();
+    CaseSet workload;
+    CaseSet stitch;
+    int workload_phases[4] = '{20, 57, 90, 140};
+    int stitch_phases[4] = '{20, 140, 330, 550};
+    workload = need_set("workload");
+    stitch = need_set("stitch");
+    drain_all(100);
+    starve_set(workload, 1, workload_phases);
+    starve_set(stitch, 0, stitch_phases);
+    check_status();
+  endtask
+
+  // Return every credit a fixed number of cycles after its beat and measure the level-4 rate. The
+  // loop from issue to the port, to the credit and back to an issue is 11 + 1 + R + 2 cycles, so the
+  // 16 credits of vtx0 carry one send a cycle up to R = 2.
+  localparam int CREDIT_RETURN_REQUIRED = 2;
+  localparam int CREDIT_RETURN_LAST = 4;
+
+  function automatic string cycles_text(real value);
+    if (value == real'(int'(value)))
+      return $sformatf("%0d", int'(value));
+    return $sformatf("%0.2f", value);
+  endfunction
+
+  task automatic run_credit_delay();
+    CaseSet set;
+    Pass pass;
+    real per_triangle;
+    int limit;
+    set = need_set("workload");
+    drain_all(100);
+    limit = -1;
+    for (int delay = 0; delay <= CREDIT_RETURN_LAST; delay++) begin
+      primitive_setup.credit_delay = delay;
+      progress($sformatf("credit return R = %0d: entries drain as they arrive, a beat on its port in cycle X has its credit pulsed in cycle X + %0d",
+                         delay, delay + 1));
+      pass = send_set(set);
+      wait_done($sformatf("credit return %0d", delay));
+      check_pass(pass);
+      per_triangle = cycles_per_triangle(pass);
+      $display("credit return %0d: %s cycles per level-4 triangle", delay, cycles_text(per_triangle));
+      if (per_triangle <= real'(L4_TRIANGLE_CYCLES) && limit == delay - 1)
+        limit = delay;
+      if (delay <= CREDIT_RETURN_REQUIRED && per_triangle > real'(L4_TRIANGLE_CYCLES))
+        fail($sformatf("credit return %0d: %s cycles per level-4 triangle, expected at most %0d", delay,
+                       cycles_text(per_triangle), L4_TRIANGLE_CYCLES));
+      wait_cycles(delay + 4);
+    end
+    primitive_setup.credit_delay = -1;
+    $display("FIGURE credit_return_limit_cycles %0d", limit);
+    check_status();
+  endtask
+
+  // With its credits held, each port must send exactly CREDITS beats and stop. vtx0 is held from the
+  // reset on, so its count is the counter's reset value. A level-5 base triangle comes first after the
+  // reset. The slot floor follows the oldest vtx1 beat not credited, so vtx1 is held only once the 72
+  // re-sends of the nine passes before U(1,1) have left. U(1,1) then re-sends 17 vertices within its 45
+  // slots, and the window cannot stop vtx1 before its credits do.
+  localparam int CREDIT_DEPTH_WAIT = 1000;
+  localparam int RESENDS_BEFORE_U11 = 72;
+
+  // stitch[2] is a level-5 base triangle with stitch passes on edges 0 and 1
+  localparam int LEVEL5_INDEX = 2;
+
+  task automatic check_credit_depth(string what, longint resends_before);
+    int seen;
+    longint changed;
+    for (int port = 0; port < 4; port++) begin
+      while (port == 1 && primitive_setup.vertex_count[1] < resends_before + RESENDS_BEFORE_U11) begin
+        @(posedge clk);
+        check_stall(what);
+      end
+      primitive_setup.credit_hold[port] = 1;
+      seen = primitive_setup.outstanding[port];
+      changed = cycle;
+      while (primitive_setup.outstanding[port] < CREDITS) begin
+        @(posedge clk);
+        check_stall(what);
+        if (primitive_setup.outstanding[port] != seen) begin
+          seen = primitive_setup.outstanding[port];
+          changed = cycle;
+        end
+        if (cycle - changed > CREDIT_DEPTH_WAIT) begin
+          fail($sformatf("%s: %s stopped at %0d beats with its credits held, expected %0d", what,
+                         primitive_setup.port_name(port), seen, CREDITS));
+          break;
+        end
+      end
+      wait_cycles(40);
+      progress($sformatf("%s: %s has %0d beats out with its credits held", what, primitive_setup.port_name(port),
+                         primitive_setup.outstanding[port]));
+      primitive_setup.credit_hold[port] = 0;
+    end
+  endtask
+
+  // Let a set in only up to a given number of beats on each stream, then pause both streams
+  task automatic accept_partly(CaseSet set, int bt_beats, int cb_beats, int pause);
+    Pass pass;
+    longint limit;
+    bt_beat_limit = bt_accepted + bt_beats;
+    cb_beat_limit = cb_accepted + cb_beats;
+    pass = send_set(set);
+    limit = cycle + 2000;
+    while (bt_accepted < bt_beat_limit || cb_accepted < cb_beat_limit) begin
+      @(posedge clk);
+      if (cycle > limit)
+        stop_run($sformatf("%0d of %0d bt and %0d of %0d cb beats accepted after 2000 cycles", bt_accepted,
+                           bt_beat_limit, cb_accepted, cb_beat_limit));
+    end
+    progress($sformatf("%0d bt and %0d cb beats of %s accepted, both streams paused for %0d cycles", bt_beats,
+                       cb_beats, set.name, pause));
+    wait_cycles(pause);
+    if (bt_accepted != bt_beat_limit || cb_accepted != cb_beat_limit)
+      fail("a beat was accepted while both streams were paused");
+  endtask
+
+  task automatic reset_and_check(CaseSet level5, string state, CaseSet set, bit offer_in_reset);
+    Pass first;
+    Pass pass;
+    longint resends_before;
+    progress($sformatf("reset_idle: core reset with %s", state));
+    core_reset_assert();
+    primitive_setup.credit_hold[0] = 1;
+    wait_cycles(6);
+    if (!offer_in_reset)
+      stream_start = 64'sh7FFF_FFFF_FFFF_FFFF;
+    first = send_set(level5, LEVEL5_INDEX, 1);
+    pass = send_set(set);
+    resends_before = primitive_setup.vertex_count[1];
+    core_reset_release(offer_in_reset);
+    check_credit_depth("after the core reset", resends_before);
+    wait_done(set.name);
+    check_pass(first);
+    check_pass(pass);
+  endtask
+
+  task automatic run_reset_idle();
+    CaseSet workload;
+    CaseSet stitch;
+    Pass pass;
+    longint vertices;
+    longint limit;
+    workload = need_set("workload");
+    stitch = need_set("stitch");
+    if (stitch.micro_count[LEVEL5_INDEX] <= 256)
+      stop_run($sformatf("stitch[%0d] has %0d micro-triangles, too few for a level-5 base triangle", LEVEL5_INDEX,
+                         stitch.micro_count[LEVEL5_INDEX]));
+    drain_all(100);
+
+    wait_cycles(200);
+    reset_and_check(stitch, "every unit idle since the first reset", workload, 1);
+
+    accept_partly(workload, 1, 0, 100);
+    reset_and_check(stitch, "beat 0 of a base triangle in setup and no block", stitch, 0);
+
+    accept_partly(workload, 0, 3, 100);
+    reset_and_check(stitch, "three beats of a 128-byte block in the decoder", workload, 1);
+
+    accept_partly(workload, 2, 5, 100);
+    reset_and_check(stitch, "two beats of a base triangle and five of its block", stitch, 0);
+
+    accept_partly(workload, 3, 0, 300);
+    reset_and_check(stitch, "a whole base triangle in setup and none of its block", workload, 1);
+
+    accept_partly(workload, 0, 8, 100);
+    reset_and_check(stitch, "a whole block decoded ahead of its base triangle", stitch, 0);
+
+    // a level-5 base triangle with stitch passes, stopped by vtx0 credits in mid-walk
+    pass = send_set(stitch, 2, 1);
+    vertices = primitive_setup.vertex_count[0];
+    while (primitive_setup.vertex_count[0] < vertices + 200) begin
+      @(posedge clk);
+      check_stall("level-5 walk");
+    end
+    primitive_setup.credit_hold[0] = 1;
+    limit = cycle + 2000;
+    while (primitive_setup.outstanding[0] < CREDITS || cycle - primitive_setup.last_vertex_cycle[0] < 30) begin
+      @(posedge clk);
+      if (cycle > limit)
+        stop_run("vtx0 did not stop with its credits held");
+    end
+    progress($sformatf("%s: vtx0 stopped after %0d vertices, the lane is empty", pass.triangles[0].name(),
+                       primitive_setup.vertex_count[0] - vertices));
+    reset_and_check(stitch, "a level-5 walk waiting for vtx0 credits", workload, 1);
+    check_status();
+  endtask
+
+  // Read STATUS in back-to-back messages and follow bit 3 from an event in ring cycle at. A read
+  // shows the register in the ring cycle two after its header.
+  localparam int CORE_RESET_SEEN_RING_CYCLES = 4;
+  localparam int PENDING_READS = 16;
+
+  task automatic queue_status_reads(int count, ref Message reads[$]);
+    reads.delete();
+    for (int n = 0; n < count; n++)
+      reads.push_back(ring.send(ring_header(ADDRESS_STATUS, 0), ring.ring_random.next()));
+  endtask
+
+  task automatic judge_pending(string what, Message reads[$], longint at);
+    string trace;
+    longint offset;
+    longint last_set;
+    bit cleared;
+    foreach (reads[n])
+      wait_message(reads[n]);
+    trace = "";
+    last_set = -1000;
+    cleared = 0;
+    foreach (reads[n]) begin
+      offset = reads[n].header_cycle + 2 - at;
+      trace = {trace, $sformatf(" %0d:%0d", offset, reads[n].answer[3])};
+      if (reads[n].answer[3]) begin
+        if (cleared)
+          fail($sformatf("%s: STATUS bit 3 set again %0d ring cycles after it, once clear", what, offset));
+        last_set = offset;
+      end else begin
+        cleared = 1;
+      end
+    end
+    progress($sformatf("%s: STATUS bit 3 by ring cycles after it:%s", what, trace));
+    if (!reads[0].answer[3])
+      fail($sformatf("%s: STATUS bit 3 clear in the first read, %0d ring cycles after it", what,
+                     reads[0].header_cycle + 2 - at));
+    if (!cleared)
+      fail($sformatf("%s: STATUS bit 3 still set %0d ring cycles after it", what, last_set));
+    else if (last_set >= TARGET_PENDING_RING_CYCLES)
+      fail($sformatf("%s: STATUS bit 3 still set %0d ring cycles after it, expected clear within %0d", what,
+                     last_set, TARGET_PENDING_RING_CYCLES));
+  endtask
+
+  task automatic write_target_watched(bit [31:0] value);
+    Message write;
+    Message reads[$];
+    wait_ring_idle();
+    write = ring.send(ring_header(ADDRESS_TARGET, 1), value);
+    queue_status_reads(PENDING_READS, reads);
+    wait_message(write);
+    judge_pending($sformatf("TARGET write of %08h", value), reads, write.header_cycle + 2);
+  endtask
+
+  task automatic run_target_status();
+    CaseSet alt;
+    CaseSet mixed;
+    Pass pass;
+    Message reads[$];
+    longint asserted;
+    longint offset;
+    int during;
+    alt = need_set("alt");
+    mixed = need_set("mixed");
+    drain_all(100);
+    ring.gap_percent = 0;
+    wait_ring_cycles(TARGET_PENDING_RING_CYCLES);
+    check_status();
+
+    // write TARGET with the block drained and no base triangle offered, and wait for bit 3 to clear
+    write_target_watched(TARGET_ALT);
+    pass = send_set(alt);
+    wait_done("alt");
+    check_pass(pass);
+    write_target_watched(TARGET_DEFAULT);
+    pass = send_set(mixed);
+    wait_done("mixed");
+    check_pass(pass);
+    check_status();
+
+    // a ring reset, read from its first ring cycle on
+    wait_ring_idle();
+    ring_reset_assert(0);
+    wait_ring_cycles(3);
+    queue_status_reads(PENDING_READS, reads);
+    ring_reset_release();
+    judge_pending("ring reset", reads, ring.start_cycle);
+
+    // a core reset, read while it is held and after it ends
+    wait_ring_idle();
+    core_reset_assert();
+    asserted = ring_cycle;
+    queue_status_reads(8, reads);
+    foreach (reads[n])
+      wait_message(reads[n]);
+    during = 0;
+    foreach (reads[n]) begin
+      offset = reads[n].header_cycle + 2 - asserted;
+      if (offset < CORE_RESET_SEEN_RING_CYCLES)
+        continue;
+      during++;
+      if (!reads[n].answer[3])
+        fail($sformatf("core reset: STATUS bit 3 clear %0d ring cycles after the reset was asserted", offset));
+    end
+    progress($sformatf("core reset: STATUS bit 3 set in the %0d reads from %0d ring cycles after the reset was asserted",
+                       during, CORE_RESET_SEEN_RING_CYCLES));
+    if (during == 0)
+      fail("core reset: no STATUS read while the reset was held");
+    queue_status_reads(PENDING_READS, reads);
+    core_reset_release(1);
+    judge_pending("core reset", reads, ring_cycle);
+    pass = send_set(mixed);
+    wait_done("mixed after the core reset");
+    check_pass(pass);
+    check_status();
+  endtask
+
   // Watchdog
-  longint watchdog_cycles = 150000;
+  longint watchdog_cycles = 250000;
 
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -1190,10 +1603,11 @@ module dmt_tb;
     stop_run($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
   end
 
+  string test = "workload";
+  bit run_ready = 0;
+
   initial begin
-    string test;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+    void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
     stream_random = new(seed, 5);
@@ -1203,24 +1617,40 @@ module dmt_tb;
     ring.reseed(seed);
     progress($sformatf("run %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns", test, seed, period_ns,
                        RING_PERIOD_NS));
+    if (!(test inside {"workload", "mixed", "stitch", "levels", "errors", "stress", "core_reset", "ring_reset",
+                       "ring_traffic", "reset_races", "special", "credits"}))
+      stop_run($sformatf("no run named %s", test));
 
     if (test == "special")
       scan_prelude(40);
     initial_reset();
-    case (test)
-      "workload": run_workload();
-      "mixed": run_single("mixed");
-      "stitch": run_single("stitch");
-      "errors": run_errors();
-      "stress": run_stress();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "ring_traffic": run_ring_traffic();
-      "reset_races": run_reset_races();
-      "special": run_special();
-      default: fail($sformatf("no run named %s", test));
-    endcase
-    finish_run();
+    run_ready = 1;
   end
+
+  // Start each run from a process of its own. Verilator expands every task call in place, and one
+  // process that holds all runs takes many minutes to compile.
+  `define DMT_RUN(NAME, CALLS) \
+    initial begin \
+      wait (run_ready); \
+      if (test == NAME) begin \
+        CALLS \
+        finish_run(); \
+      end \
+    end
+
+  `DMT_RUN("workload", run_workload();)
+  `DMT_RUN("mixed", run_single("mixed");)
+  `DMT_RUN("stitch", run_single("stitch");)
+  `DMT_RUN("levels", run_single("levels");)
+  `DMT_RUN("errors", run_errors();)
+  `DMT_RUN("stress", run_stress();)
+  `DMT_RUN("core_reset", run_reset_idle(); run_core_reset();)
+  `DMT_RUN("ring_reset", run_ring_reset();)
+  `DMT_RUN("ring_traffic", run_ring_traffic(); run_target_status();)
+  `DMT_RUN("reset_races", run_reset_races();)
+  `DMT_RUN("special", run_special();)
+  `DMT_RUN("credits", run_starve(); run_credit_delay();)
+
+  `undef DMT_RUN
 
 endmodule

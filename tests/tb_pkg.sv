@@ -15,6 +15,13 @@ package tb_pkg;
   bit [2:0] status_seen = 0;
   longint status_grace_end = 0;
 
+  // STATUS bit 3 (TARGET pending) may read 1 up to these ring cycles after a TARGET write, a ring reset
+  // and a core reset
+  localparam int TARGET_PENDING_RING_CYCLES = 40;
+  longint pending_write_end = 0;
+  longint pending_ring_reset_end = 0;
+  longint pending_core_reset_end = 0;
+
   int unsigned next_message = 1;
 
   function automatic void fail(string message);
@@ -27,6 +34,10 @@ package tb_pkg;
 
   function automatic void progress(string message);
     $display("[%0d] %s", cycle, message);
+  endfunction
+
+  function automatic bit target_pending_allowed(longint at);
+    return at <= pending_write_end || at <= pending_ring_reset_end || at <= pending_core_reset_end;
   endfunction
 
   // Xorshift generator, one per component, so that every simulator draws the same stimulus
@@ -191,6 +202,7 @@ package tb_pkg;
     bit [15:0] answer_low;
     bit [31:0] answer;
     int fragment = 3;
+    longint header_cycle = -1;
     bit driven;
     bit done;
     bit dropped;

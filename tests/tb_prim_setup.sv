@@ -43,6 +43,12 @@ module tb_prim_setup #(
   longint release_cycle[PORTS] = '{-1, -1, -1, -1};
   bit pulse_in_reset = 0;
 
+  // Fixed credit return. With credit_delay R of 0 or more, the credit for a beat that is on its port in
+  // cycle X is pulsed in cycle X + 1 + R, so R = 0 is the earliest return of a primitive setup that
+  // registers its inputs. The entries must drain as they arrive. -1 turns this off.
+  int credit_delay = -1;
+  longint credit_due[PORTS][$];
+
   // base triangles whose micro-triangles have not all arrived
   BaseTriangle expect_queue[$];
   int open_triangles = 0;
@@ -50,6 +56,8 @@ module tb_prim_setup #(
   // counters read by the runs
   longint vertex_count[2] = '{0, 0};
   longint last_vertex_cycle[2] = '{-1, -1};
+  longint mark_count = -1;
+  longint mark_cycle = -1;
   longint triangle_count = 0;
   longint last_activity = 0;
   int outstanding[PORTS] = '{0, 0, 0, 0};
@@ -104,6 +112,7 @@ module tb_prim_setup #(
       credit_release[port] = 0;
       next_credit[port] = 0;
       returned[port] = 0;
+      credit_due[port].delete();
     end
     fresh_positions.delete();
     for (int slot = 0; slot < 64; slot++) begin
@@ -159,6 +168,8 @@ module tb_prim_setup #(
       fail($sformatf("vtx%0d has %0d beats in flight against %0d credits", port, outstanding[port], CREDITS));
     vertex_count[port]++;
     last_vertex_cycle[port] = now;
+    if (port == 0 && vertex_count[0] == mark_count)
+      mark_cycle = now;
     last_activity = now;
   endfunction
 
@@ -243,6 +254,8 @@ module tb_prim_setup #(
     end
     credit_wait[port].push_back(entry);
     credit_owed[2 + port]++;
+    if (credit_delay >= 0)
+      credit_due[2 + port].push_back(entry.arrived + 1 + credit_delay);
     if (entry.owner == null || entry.owner.done)
       return;
     entry.owner.consume(entry.data[22:18], position[0], position[1], position[2]);
@@ -262,6 +275,8 @@ module tb_prim_setup #(
       window_written[entry.slot] = 1;
       vertex_credit_wait[port].push_back(entry.slot);
       credit_owed[port]++;
+      if (credit_delay >= 0)
+        credit_due[port].push_back(entry.arrived + 1 + credit_delay);
     end
     for (int port = 0; port < 2; port++) begin
       if (triangle_buffer[port].size() == 0 || !may_drain(2 + port))
@@ -272,10 +287,22 @@ module tb_prim_setup #(
     end
   endfunction
 
-  // One credit a cycle for each freed entry, unless held back
+  // One credit a cycle for each freed entry, unless held back. The credit set here is on the port in
+  // this cycle, the one after the cycle just sampled.
   function automatic void return_credits();
     for (int port = 0; port < PORTS; port++) begin
       next_credit[port] = 0;
+      if (credit_delay >= 0) begin
+        if (credit_due[port].size() > 0 && credit_due[port][0] <= cycle) begin
+          if (credit_due[port][0] < cycle)
+            fail($sformatf("%s credit due in cycle %0d is returned late, in cycle %0d", port_name(port),
+                           credit_due[port][0], cycle));
+          void'(credit_due[port].pop_front());
+          next_credit[port] = 1;
+          credit_owed[port]--;
+        end
+        continue;
+      end
       if (credit_owed[port] == 0)
         continue;
       if (credit_hold[port] && credit_release[port] == 0)

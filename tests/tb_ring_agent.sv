@@ -102,14 +102,19 @@ module tb_ring_agent (
     endcase
   endfunction
 
-  // Check STATUS, which may only gain bits that the sets can raise until a core reset
-  function automatic void check_status(bit [31:0] value);
+  // Check STATUS, which may only gain error bits that the sets can raise until a core reset. Bit 3 may
+  // be set only for a while after a TARGET write or a reset, judged at the ring cycle in which the node
+  // read the register.
+  function automatic void check_status(bit [31:0] value, longint sampled);
     bit [2:0] allowed;
     bit in_grace;
     in_grace = cycle <= status_grace_end;
     allowed = status_may | (in_grace ? status_earlier : 3'b000);
-    if (value[31:3] != 0 || (value[2:0] & ~allowed) != 0)
-      fail($sformatf("STATUS read %08h, only bits %03b may be set", value, allowed));
+    if (value[31:4] != 0 || (value[2:0] & ~allowed) != 0)
+      fail($sformatf("STATUS read %08h, only bits %03b of [2:0] may be set", value, allowed));
+    if (value[3] && !target_pending_allowed(sampled))
+      fail($sformatf("STATUS read %08h in ring cycle %0d: TARGET pending, but no TARGET write or reset in the last %0d ring cycles",
+                     value, sampled, TARGET_PENDING_RING_CYCLES));
     if (!in_grace) begin
       if ((status_seen & ~value[2:0]) != 0)
         fail($sformatf("STATUS read %08h lost bits %03b without a core reset", value, status_seen));
@@ -123,6 +128,7 @@ module tb_ring_agent (
     bit [15:0] out;
     header = message.header;
     out = header;
+    message.header_cycle = now;
     if (header[11]) begin
       out = header;
     end else if (header[15:12] != 0) begin
@@ -151,8 +157,10 @@ module tb_ring_agent (
     expect_flit(now + HOPS, value, kind, part + 1 == message.fragment, message);
     if (part == 2) begin
       message.driven = 1;
-      if (answered_here(message) && message.header[10] && message.header[7:0] == ADDRESS_TARGET)
+      if (answered_here(message) && message.header[10] && message.header[7:0] == ADDRESS_TARGET) begin
         target = message.data;
+        pending_write_end = now + 1 + TARGET_PENDING_RING_CYCLES;
+      end
     end
   endfunction
 
@@ -160,7 +168,7 @@ module tb_ring_agent (
     bit [7:0] address;
     address = message.header[7:0];
     if (address == ADDRESS_STATUS) begin
-      check_status(message.answer);
+      check_status(message.answer, message.header_cycle + 2);
     end else if (message.answer != message.expected) begin
       fail($sformatf("ring read of address %02h returned %08h, expected %08h", address, message.answer,
                      message.expected));
