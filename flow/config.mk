@@ -28,6 +28,10 @@ DMT_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
 export CORE_UTILIZATION_TARGET = 53
 export CORE_ASPECT             = 1.6
 export CORE_MARGIN_UM          = 2.16
+
+# Freeze the outline at RTL freeze, as first sized from the netlist at 53%, so
+# that later synthesis runs do not move the straps and the feed points
+export CORE_FROZEN_UM          = 203.472 127.17
 export DMT_FLOW_DIR            = $(DMT_FLOW)
 export PRE_FLOORPLAN_TCL       = $(DMT_FLOW)/core_size.tcl
 export POST_FLOORPLAN_TCL      = $(DMT_FLOW)/post_floorplan.tcl

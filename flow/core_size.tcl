@@ -28,6 +28,13 @@ set height [expr {$width / $aspect}]
 # of both rows and M4 tracks (0.048 um), so that macros abutting it have their pins on track.
 set height [expr {ceil($height / 0.27 - 1e-9) * 0.27}]
 set width [expr {ceil($height * $aspect / 0.432 - 1e-9) * 0.432}]
+puts [format "core size: %.2f x %.2f um from the netlist" $width $height]
+
+# keep the frozen outline when one is given
+if {[info exists ::env(CORE_FROZEN_UM)] && $::env(CORE_FROZEN_UM) ne ""} {
+  lassign $::env(CORE_FROZEN_UM) width height
+  puts [format "core size: frozen at %.2f x %.2f um" $width $height]
+}
 set margin $::env(CORE_MARGIN_UM)
 set south [expr {ceil(($margin + $height) / 2.16 - 1e-9) * 2.16 - $height}]
 
