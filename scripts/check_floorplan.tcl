@@ -83,7 +83,7 @@ proc scan_successors {net} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} {
           lappend found [list cell $inst]
-        } elseif {[regsub {_[A-Z]+$} $master ""] eq $::lockup_family && $pin eq "D"} {
+        } elseif {[cell_family $master] eq $::lockup_family && $pin eq "D"} {
           lappend found [list lockup $inst]
         } elseif {[regexp {^(BUF|INV|HB)} $master] && [output_net $inst] ne "NULL"} {
           lappend next [output_net $inst]
@@ -143,8 +143,11 @@ if {[flow_setting MACRO_CHANNEL_UM] < $channel_min + 2 || [flow_setting MACRO_SL
 }
 set lockup_cell [flow_setting SCAN_LOCKUP_CELL]
 
-# repair may move the lockup latch to another threshold voltage
-set lockup_family [regsub {_[A-Z]+$} $lockup_cell ""]
+# repair may resize the lockup latch or move it to another threshold voltage
+proc cell_family {master} {
+  regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $master ""
+}
+set lockup_family [cell_family $lockup_cell]
 set sync_pattern [flow_setting SCAN_SYNC_FIRST_STAGE]
 set halo_x [flow_setting MACRO_ROWS_HALO_X]
 set stack_gap [flow_setting MACRO_STACK_GAP_UM]
