@@ -10,39 +10,39 @@ goes straight into a flip-flop and an output comes straight from one.
 Ports
 -----
 
-================  ====  =====  =====  =============================================
-port              dir   width  edge   meaning
-================  ====  =====  =====  =============================================
-``clk``           in    1      west   core clock, 943 ps
-``rst_n``         in    1      west   core reset, active low
-``bt_valid``      in    1      west   base-triangle beat offered
-``bt_ready``      out   1      west   base-triangle beat accepted this cycle
-``bt_data``       in    256    west   base-triangle beat
-``cb_valid``      in    1      west   compressed-block beat offered
-``cb_ready``      out   1      west   compressed-block beat accepted this cycle
-``cb_data``       in    128    west   compressed-block beat
-``vtx0_valid``    out   1      east   vertex on port 0
-``vtx0_data``     out   134    east   vertex on port 0
-``vtx0_credit``   in    1      east   one vertex credit returned for port 0
-``vtx1_valid``    out   1      east   vertex on port 1
-``vtx1_data``     out   134    east   vertex on port 1
-``vtx1_credit``   in    1      east   one vertex credit returned for port 1
-``tri0_valid``    out   1      east   micro-triangle on port 0
-``tri0_data``     out   24     east   micro-triangle on port 0
-``tri0_credit``   in    1      east   one triangle credit returned for port 0
-``tri1_valid``    out   1      east   micro-triangle on port 1
-``tri1_data``     out   24     east   micro-triangle on port 1
-``tri1_credit``   in    1      east   one triangle credit returned for port 1
-``ring_clk``      in    1      south  ring clock, 4 ns, asynchronous to ``clk``
-``ring_rst_n``    in    1      south  ring reset, active low
-``ring_in_valid`` in    1      south  flit from the previous ring node
-``ring_in_data``  in    16     south  flit from the previous ring node
-``ring_out_valid`` out  1      south  flit to the next ring node
-``ring_out_data`` out   16     south  flit to the next ring node
-``scan_en``       in    1      south  scan shift enable, low in functional mode
-``scan_in``       in    8      south  scan chain inputs
-``scan_out``      out   8      south  scan chain outputs
-================  ====  =====  =====  =============================================
+==================  ====  =====  =====  =============================================
+port                dir   width  edge   meaning
+==================  ====  =====  =====  =============================================
+``clk``             in    1      west   core clock, 943 ps
+``rst_n``           in    1      west   core reset, active low
+``bt_valid``        in    1      west   base-triangle beat offered
+``bt_ready``        out   1      west   base-triangle beat accepted this cycle
+``bt_data``         in    256    west   base-triangle beat
+``cb_valid``        in    1      west   compressed-block beat offered
+``cb_ready``        out   1      west   compressed-block beat accepted this cycle
+``cb_data``         in    128    west   compressed-block beat
+``vtx0_valid``      out   1      east   vertex on port 0
+``vtx0_data``       out   134    east   vertex on port 0
+``vtx0_credit``     in    1      east   one vertex credit returned for port 0
+``vtx1_valid``      out   1      east   vertex on port 1
+``vtx1_data``       out   134    east   vertex on port 1
+``vtx1_credit``     in    1      east   one vertex credit returned for port 1
+``tri0_valid``      out   1      east   micro-triangle on port 0
+``tri0_data``       out   24     east   micro-triangle on port 0
+``tri0_credit``     in    1      east   one triangle credit returned for port 0
+``tri1_valid``      out   1      east   micro-triangle on port 1
+``tri1_data``       out   24     east   micro-triangle on port 1
+``tri1_credit``     in    1      east   one triangle credit returned for port 1
+``ring_clk``        in    1      south  ring clock, 4 ns, asynchronous to ``clk``
+``ring_rst_n``      in    1      south  ring reset, active low
+``ring_in_valid``   in    1      south  flit from the previous ring node
+``ring_in_data``    in    16     south  flit from the previous ring node
+``ring_out_valid``  out   1      south  flit to the next ring node
+``ring_out_data``   out   16     south  flit to the next ring node
+``scan_en``         in    1      south  scan shift enable, low in functional mode
+``scan_in``         in    8      south  scan chain inputs
+``scan_out``        out   8      south  scan chain outputs
+==================  ====  =====  =====  =============================================
 
 A handshake transfers a beat in every rising edge of ``clk`` at which both
 valid and ready are high. The front end must hold a beat and its valid until
@@ -371,6 +371,21 @@ With one lane, fresh vertices leave on ``vtx0`` and vertices re-sent from
 the boundary store on ``vtx1``. A stream of level-4 triangles with all
 credits available then leaves one base triangle every 153 cycles.
 
+The credit loop of a vertex port is 14 + R cycles: a send issued in cycle D
+is on its port in cycle D + 11, primitive setup pulses its credit in cycle
+D + 12 + R, and that credit is spent by a send issued in cycle D + 14 + R at
+the earliest. R is primitive setup's own credit-return delay, 0 for one
+that registers the beat on arrival and pulses its credit in the next cycle.
+The 16 credits of ``vtx0`` carry one fresh vertex a cycle while the loop is
+16 cycles or shorter, so the rate of 153 cycles holds when primitive setup
+frees each vertex entry as it arrives and pulses its credit no later than
+three cycles after the cycle in which the beat was on its port (R of 2 or
+less). Each cycle beyond that adds 153/16, about 9.6 cycles, to each level-4
+base triangle, because ``vtx0`` then waits for its credits: a level-4
+triangle takes 153 x (14 + R)/16 cycles. The bench's ``credit_delay`` run
+returns every credit at a fixed delay R from 0 to 8 and measures this (see
+the verification document, section Runs).
+
 Register ring
 -------------
 
@@ -406,13 +421,14 @@ register    addr    kind  reset value   meaning
 ``ID``      0x00    RO    0x444D5401    block identity and revision
 ``TARGET``  0x01    RW    0x38800000    target squared micro-edge length T, FP32
                                         (2^-14)
-``STATUS``  0x02    RO    0             sticky front-end errors: [0] block
+``STATUS``  0x02    RO    0, bit 3 as   sticky front-end errors: [0] block
                                         format, [1] cap or micromap level out
-                                        of range, [2] invalid vertex
+                          below         of range, [2] invalid vertex; and
+                                        [3] ``TARGET`` pending
 ==========  ======  ====  ============  =========================================
 
 A write to a read-only or unused address changes nothing, and a read of an
-unused address returns zero. The status bits are set in the core domain,
+unused address returns zero. Status bits 0 to 2 are set in the core domain,
 seen in the ring domain two or three ``ring_clk`` cycles later, and cleared
 only by a core reset.
 
@@ -420,9 +436,24 @@ The core works from its own copy of ``TARGET``. The ring side offers its
 value to the core after each write to ``TARGET`` and after its own reset.
 The core side asks for the value after its own reset, and ``bt_ready`` stays
 low until that first copy has arrived. A base triangle uses the copy that the
-core holds when its beat 2 is accepted. A write to ``TARGET`` reaches the
-core within about 6 ``ring_clk`` cycles and 4 ``clk`` cycles; which triangles
-accepted in that window see the old or the new value is not defined.
+core holds when its beat 2 is accepted, for all three of its edges.
+
+Status bit 3 shows whether the core holds the value of ``TARGET``. It is 1
+from a write to ``TARGET`` until the core has captured the value written,
+from a ring reset until the core has captured the default, and from a core
+reset until the core has fetched ``TARGET`` again. It is 0 otherwise. The
+bit is read live in the ring domain and is not sticky. A core reset reaches
+it two or three ``ring_clk`` cycles late, like the error bits. With no other
+transfer open, a write clears it within about 6 ``ring_clk`` cycles and 4
+``clk`` cycles.
+
+``TARGET`` decides the level of every edge, and the two triangles on a
+shared edge agree on its level only when both use the same value. Write
+``TARGET`` only while the block is drained of base triangles: stop offering
+base-triangle beats before the write, read ``STATUS`` until bit 3 is 0, and
+only then offer the next beat. A write while base-triangle beats are accepted is outside this
+interface, because triangles accepted around it may use either value and
+can then leave cracks along their shared edges.
 
 Resets
 ------
@@ -436,7 +467,13 @@ blocks and sends in flight are dropped; the credit counters return to
 ``CREDITS``; ``bt_ready`` and ``cb_ready`` are low during the reset. After it,
 the core fetches the ring's current ``TARGET``, and the first beats accepted
 are beat 0 of a new triangle and the first beat of a new block. The
-front end must restart both streams at those boundaries.
+front end is reset by the same ``rst_n``, like primitive setup, and must
+restart both streams at those boundaries: a beat that it held offered across
+the reset is dropped, and the first base triangle after the reset pairs with
+the first block after it. A front end that kept offering beat 1 of a
+triangle whose beat 0 was taken before the reset would have it read as
+beat 0, and every later triangle and block would then be misframed. Nothing
+in the streams lets the block detect this.
 
 A ring reset alone clears the ring node and its registers. A message in
 flight is dropped, and the ring input accepts nothing during the reset. After

@@ -153,7 +153,27 @@ interpolation 6, displacement 3 and the port register 1. A re-send from the
 boundary store reaches its port in the same D + 11.
 
 A credit pulse at the port in cycle C is registered in C + 1 and counted in
-C + 2, when it can take part in an issue decision.
+C + 2, when it can take part in an issue decision. A vertex credit loop is
+therefore 14 + R cycles, where R is the number of cycles that primitive
+setup adds after the cycle that follows the beat on its port. The 16
+credits of ``vtx0`` sustain one level-4 base triangle every 153 cycles for
+R of 2 or less (Interface, section Credits and slots).
+
+Configuration and resets
+------------------------
+
+Each base triangle takes the core's copy of ``TARGET`` once, when its beat 2
+is accepted, and uses it for all three edges. ``TARGET`` may be written
+only while no base-triangle beat is being accepted; ``STATUS`` bit 3 shows
+the ring side when the core holds the value written, and the front end
+offers the next beat only after it has read 0 there. The reference model
+takes one ``TARGET`` for each stream of triangles, which is this rule.
+
+The front end, like primitive setup, is reset by ``rst_n`` and restarts
+both streams at the first beat of a triangle and of its block. Every
+flip-flop with a reset runs on the free clock of its domain, except
+``TARGET``, whose clock gate the ring reset opens, so a reset reaches every
+unit whether or not its clock gate is open (Clocks and resets).
 
 Unit documents
 --------------
@@ -170,7 +190,8 @@ Size
 ----
 
 The first synthesis of the full RTL counted 62,681 cells with ``LANES`` at
-1, against the estimate of about 52,000 placed cells; the routed design
-places 75,396 cells. A second lane would add about 38,000 cells, so
-``LANES`` stays at 1, the value whose count lies nearest the estimate. The
-count by unit is in the run record of the first synthesis (``runs/``).
+1, against the estimate of about 52,000 placed cells. The revision with
+``STATUS`` bit 3 synthesizes to 65,352 cells, and its routed design places
+78,079. A second lane would add about 38,000 cells, so ``LANES`` stays at 1,
+the value whose count lies nearest the estimate. The count by unit is in
+the run record of the first synthesis (``runs/``).

@@ -115,9 +115,11 @@ cover such a vertex.
 
 A slot is written again only after its earlier vertex and every triangle
 naming that vertex have been credited. When primitive setup frees each entry
-as it arrives and pulses its credit no more than four cycles later, you
-still get one level-4 base triangle every 153 cycles. Later credits make
-the 16 credits of ``vtx0`` the limit.
+as it arrives and pulses its credit no later than three cycles after the
+cycle in which the beat was on its port, one level-4 base triangle still
+leaves every 153 cycles. Each later cycle makes the 16 credits of ``vtx0``
+the limit and adds about 9.6 cycles to each level-4 base triangle (the
+interface document, section Credits and slots).
 
 Checks
 ------

@@ -152,7 +152,7 @@ Timing
 event                       cycle
 ==========================  ===================================
 issue decision              D
-issue registers to the lane D + 1
+issue registers to lane      D + 1
 vertex on its port          D + 11
 ``hs_release`` pulse        D + 2 after the last fresh send
 ``bank_release`` pulse      D + 11 after the last fresh send
