@@ -155,3 +155,88 @@ document (Verification).
      - minor
      - Each SRAM clock pin gets its own strong leaf buffer.
      - Sign-off clocks check.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, with nothing run,
+gave the cases below. Each was turned into a test or a check and run on the
+design as it stood. Only case 21 failed and needed a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or finding
+     - covered by
+   * - 16
+     - Interior level 5 with edge levels AB = 0, AC = 4 and BC = 5. The
+       stitch pass of AB sends the row next to the edge, whose end vertex
+       lies on AC one step from A, where AC keeps only even steps. The fan
+       would then use a vertex that the neighbour across AC lacks, and the
+       corner triangle could be drawn by both AB's strip and AC's stitching,
+       or by neither.
+     - serious
+     - Already handled. Every vertex on a decimated edge is moved onto the
+       kept vertex of that edge below it before it is sent, including the
+       end vertices of a stitch row, and a triangle that this makes
+       degenerate is dropped. The model's check of a proper triangulation
+       passes for all 216 level triples, and the RTL matches the model bit
+       for bit on each of them.
+     - Model check ``test_decimation_is_clean`` (seen to reject this case's
+       variant at 69 triples), and the bench's ``levels`` set
+       (``make levels``) with every triple on the RTL.
+   * - 17
+     - Window slots reserved only at issue: with port 1 starved, a held
+       re-send reserves nothing, later vertices wrap around to its slot, and
+       the walker hangs.
+     - serious
+     - Already handled. Slots are allocated in walk order by sequence
+       number, and the slot floor counts every slot from allocation, so a
+       held re-send stops the fresh stream 64 sequence numbers later.
+     - Bench run ``credits``: each port starved alone for 46 to 300 cycles
+       at several phases of level-4 and level-5 triangles.
+   * - 18
+     - Sixteen credits against a credit loop of 17 or more cycles (latency
+       14 plus the return path), so 153 cycles per level-4 triangle could
+       not be sustained.
+     - serious
+     - Already handled. The lane latency is fixed at 11 and the
+       credit-to-issue delay at 2, so a credit returned within the stated
+       delay sustains 153 cycles. The interface now states the longest
+       return delay.
+     - Bench run ``credits``: the rate measured for return delays of 0 to
+       4 cycles, 153 up to 2 and 162.55 at 3.
+   * - 19
+     - A synchronous reset does not reach flip-flops whose clock gate is
+       closed, so a unit idle at the reset keeps its old state.
+     - serious
+     - Already handled. Every flip-flop with a reset runs on the free clock,
+       except ``TARGET``, whose gate the ring reset opens. Gated registers
+       hold only qualified data.
+     - ``make gated-reset`` on the synthesized netlist (seen to reject a
+       bad netlist), and bench run ``core_reset``, which resets idle and
+       part-filled units.
+   * - 20
+     - A core reset in mid-triangle: a front end that is not reset offers
+       beat 1 again, which the block reads as beat 0, and every later
+       triangle and block is misframed.
+     - serious
+     - The interface now states that the front end is reset by the same
+       ``rst_n`` and restarts both streams at a matching triangle and
+       block, and why the block cannot detect a front end that does not.
+     - Bench run ``core_reset``: resets with a triangle or a block partly
+       taken, streams restarted at their first beats.
+   * - 21
+     - A ``TARGET`` write during traffic gives two neighbours different
+       levels on their shared edge, and a read-back does not show whether
+       the core has the new value.
+     - serious
+     - Fixed. ``TARGET`` is sampled once per triangle at beat 2. Writes are
+       allowed only while the block is drained of base triangles, and the
+       new ``STATUS`` bit 3 shows until the core holds the written value.
+     - Bench run ``ring_traffic``, which follows bit 3 after a write and
+       after each reset, and every ``STATUS`` read of the bench.

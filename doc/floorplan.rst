@@ -13,26 +13,35 @@ Core size
 
 The core is sized from the synthesized netlist at 53% utilization, counting
 the standard cells and the six SRAMs against the core area, with an aspect
-of 1.6:1. The first synthesis of the full RTL gives these areas:
+of 1.6:1. The synthesis of the revision with ``STATUS`` bit 3 gives these
+areas:
 
 ===========================  ============
 item                         area (um2)
 ===========================  ============
-standard cells (62,681)      9,241.9
+standard cells (65,352)      9,442.1
 four ``fakeram7_128x64``     1,444.6
 two ``fakeram_256x128``      2,809.0
-total                        13,495.5
+total                        13,695.7
 ===========================  ============
 
-The core area is 13,495.5 / 0.53 = 25,463 um2. With W = 1.6 H this gives
-H = sqrt(25,463 / 1.6) = 126.15 um and W = 201.8 um. The height is rounded
-up to whole rows of 0.27 um (468 rows, 126.36 um) and the width is taken
-from it on the 0.432 um grid of sites and M5 tracks (202.18 um), which
-leaves the utilization at 52.8%. The core sits 2.16 um inside the die on
-the west, east and north sides. The south margin (3.24 um here) is chosen so
+The core area is 13,695.7 / 0.53 = 25,841 um2. With W = 1.6 H this gives
+H = sqrt(25,841 / 1.6) = 127.08 um and W = 203.3 um. The height is rounded
+up to whole rows of 0.27 um (471 rows, 127.17 um) and the width is taken
+from it on the 0.432 um grid of sites and M5 tracks (203.472 um), which
+leaves the utilization at 52.9%. The core sits 2.16 um inside the die on
+the west, east and north sides. The south margin (2.43 um here) is chosen so
 that the north core edge lies on a multiple of 2.16 um, where rows and M4
 tracks meet. The macros that abut that edge then have their pins on track.
-The die is 206.50 by 131.76 um.
+The die is 207.792 by 131.76 um.
+
+The outline is then frozen in ``flow/config.mk`` (``CORE_FROZEN_UM``), so
+that the straps, the macros' places and the power feed points stay put
+while synthesis is run again. The earlier revision synthesized to 62,681
+cells and a core of 202.18 by 126.36 um. The new status bit adds a few
+gates to the ring, but synthesis gave 2,671 more cells, most of them in the
+lane (37,667 to 39,719), because its result moves with small changes of
+its input. On the old outline that netlist reached 53.6%.
 
 Scan flops, taps, repair and hold buffers and the clock tree bring the
 routed design to 60.9%.

@@ -36,7 +36,7 @@ passes through them is an estimate with a 10% derate.
 Placement
 ---------
 
-The macro is a rectangle of 206.50 by 131.76 um with its long side
+The macro is a rectangle of 207.792 by 131.76 um with its long side
 east-west. Inputs of the front end are on the west edge, the vertex and
 triangle ports with their credits on the east edge, and the ring and scan
 ports on the south edge. ``clk`` enters at the southern end of the west edge,
