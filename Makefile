@@ -1,7 +1,7 @@
 # Tessellator dmt: verification and sign-off targets
 
 SIGNOFF_CONFIG ?= signoff/dmt.toml
-SIGNOFF_CORES  ?= 4
+SIGNOFF_CORES  ?= 8
 
 .PHONY: all bench coverage model ci signoff check-routed gated-reset
 

@@ -24,6 +24,8 @@ run                stage reached         WNS         TNS          hold    overfl
 `final-4`_         GDS, sign-off groups  +12.9       0            +12.6   273       0     11,201.4 um2, 60.9%
 `final-5`_         GDS, sign-off groups  +12.9       0            +12.6   273       0     11,201.5 um2, 60.9%
 `signoff-2`_       whole sign-off        +18.9       0            +11.5   --        0     same layout as final-5, PASS
+`final-6`_         GDS, new outline      +12.6       0            +11.9   685       0     11,413.3 um2, 60.9%
+`signoff-3`_       whole sign-off        +24.6       0            +11.5   --        0     same layout as final-6, PASS
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -37,30 +39,32 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _final-4: final-4.rst
 .. _final-5: final-5.rst
 .. _signoff-2: signoff-2.rst
+.. _final-6: final-6.rst
+.. _signoff-3: signoff-3.rst
 
 Stage times
 -----------
 
-Times of the last run, on 8 cores of the 15-core machine. The layout steps
-run the stock flow on the router named in ``tools/``.
+Times of the last run (final-6), on 8 cores of the 15-core machine. The
+layout steps run the stock flow on the router named in ``tools/``. The
+views and the floorplan check were not timed again in that run.
 
 =======================  ===========
 stage                    time
 =======================  ===========
-synthesis                70 s
-floorplan                20 s
-placement and repair     75 s
+synthesis                106 s
+floorplan                25 s
+placement and repair     77 s
 placed timing report     6 s
-clock tree and repair    98 s
-routing                  50 s
-ECO                      44 s
-final report and GDS     30 s
-final timing report      25 s
-hand-off views           108 s
-floorplan check          23 s
+clock tree and repair    142 s
+routing                  69 s
+ECO                      66 s
+final report and GDS     44 s
+final timing report      30 s
+whole sign-off run       48 min
 =======================  ===========
 
-The last run places 75,396 cells (without fill and taps) and six SRAMs.
-Its layout was checked by sign-off group by group, not yet by a whole run.
-The SRAMs have a typical view only, so every figure that rests on their
-timing is an estimate.
+The last run places 78,079 cells (without fill and taps) and six SRAMs,
+and its layout passed the whole sign-off run signoff-3. The SRAMs have a
+typical view only, so every figure that rests on their timing is an
+estimate.

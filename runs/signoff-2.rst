@@ -1,5 +1,5 @@
 signoff-2: whole sign-off run on the closed layout
-=================================================
+==================================================
 
 The second whole sign-off run read the layout of run ``final-5`` (commit
 c8b42f2): 75,396 placed cells after the ECO stage, core 202.18 by

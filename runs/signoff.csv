@@ -1,18 +1,19 @@
 name,figure,value
+dmt,bench_credit_return_limit_cycles,2
 dmt,bench_l4_triangle_cycles,153
 dmt,bench_lane_latency_cycles,11
 dmt,bench_steady_end_ns,5985.7
 dmt,bench_steady_start_ns,3100.1
-dmt,cell_area_um2,11201.5
-dmt,core_area_um2,25547
-dmt,die_area_um2,27207.9
+dmt,cell_area_um2,11413.3
+dmt,core_area_um2,25875.5
+dmt,die_area_um2,27378.7
 dmt,excepted_endpoints,90
 dmt,exceptions,9
-dmt,hold_slack_ns,0.011526
+dmt,hold_slack_ns,0.011512
 dmt,max_delays_ns,0.943
 dmt,period_ns,0.943
-dmt,power_mw,58.1929
-dmt,setup_slack_ns,0.018937
-dmt,synth_cells,62675
+dmt,power_mw,59.0434
+dmt,setup_slack_ns,0.024584
+dmt,synth_cells,65346
 dmt,timed_endpoints,54462
-dmt,wire_length_um,454954
+dmt,wire_length_um,459127
