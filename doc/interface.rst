@@ -48,7 +48,10 @@ A handshake transfers a beat in every rising edge of ``clk`` at which both
 valid and ready are high. The front end must hold a beat and its valid until
 it is accepted. ``bt_ready`` and ``cb_ready`` are register outputs gated
 by the core's synchronized reset, so they fall as soon as ``rst_n`` is
-asserted. They do not depend on the valid of the same cycle.
+asserted. They do not depend on the valid of the same cycle. Once the first
+beat of the first block after a core reset is accepted, ``cb_ready`` stays
+high until the block's last beat is accepted, so a front end that offers
+that block without gaps transfers it in 4 or 8 consecutive cycles.
 
 Parameters of ``dmt``:
 

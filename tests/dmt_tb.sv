@@ -154,6 +154,8 @@ module dmt_tb;
   bit scan_shifting = 0;
   longint bt_accepted = 0;
   longint cb_accepted = 0;
+  bit first_block_open = 0;
+  int first_block_beats = 0;
   longint bt_beat_limit = -1;
   longint cb_beat_limit = -1;
   longint core_reset_begin = 2;
@@ -179,6 +181,7 @@ module dmt_tb;
         fail($sformatf("bt_ready %b, cb_ready %b during core reset", bt_ready, cb_ready));
       bt_taken = 0;
       cb_taken = 0;
+      first_block_open = 0;
     end else if (!rst_n) begin
       bt_taken = 0;
       cb_taken = 0;
@@ -200,6 +203,17 @@ module dmt_tb;
       progress($sformatf("first bt beat after the core reset accepted in cycle %0d", now));
     if (cb_taken && cb_accepted == 1)
       progress($sformatf("first cb beat after the core reset accepted in cycle %0d", now));
+
+    // keep cb_ready high through the first block after a core reset
+    if (first_block_open && cb_ready !== 1'b1 && !core_held(now) && rst_n)
+      fail($sformatf("cb_ready low in cycle %0d, after %0d of the %0d beats of the first block after the core reset",
+                     now, cb_accepted, first_block_beats));
+    if (cb_taken && cb_accepted == 1) begin
+      first_block_beats = cb_data[0] ? 8 : 4;
+      first_block_open = 1;
+    end
+    if (cb_taken && cb_accepted >= first_block_beats)
+      first_block_open = 0;
 
     if (bt_queue.size() > 0 && cycle >= stream_start && cycle >= bt_hold_until
         && (bt_beat_limit < 0 || bt_accepted < bt_beat_limit)
