@@ -26,6 +26,7 @@ run                stage reached         WNS         TNS          hold    overfl
 `signoff-2`_       whole sign-off        +18.9       0            +11.5   --        0     same layout as final-5, PASS
 `final-6`_         GDS, new outline      +12.6       0            +11.9   685       0     11,413.3 um2, 60.9%
 `signoff-3`_       whole sign-off        +24.6       0            +11.5   --        0     same layout as final-6, PASS
+`signoff-4`_       whole sign-off        +24.6       0            +11.5   --        0     same layout, cb_ready check, PASS
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -41,6 +42,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _signoff-2: signoff-2.rst
 .. _final-6: final-6.rst
 .. _signoff-3: signoff-3.rst
+.. _signoff-4: signoff-4.rst
 
 Stage times
 -----------
@@ -65,6 +67,6 @@ whole sign-off run       48 min
 =======================  ===========
 
 The last run places 78,079 cells (without fill and taps) and six SRAMs,
-and its layout passed the whole sign-off run signoff-3. The SRAMs have a
+and its layout passed the whole sign-off runs signoff-3 and signoff-4. The SRAMs have a
 typical view only, so every figure that rests on their timing is an
 estimate.
