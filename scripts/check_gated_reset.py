@@ -2,13 +2,11 @@
 """Reset reach through clock gates"""
 
 import argparse
-import glob
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_chains import (LIBERTY_GLOB, SEARCH_DEPTH, Cell, Design, TraceError, expression_variables,
-                         model_modules, read_liberty, read_netlist)
+from scan_chains import SEARCH_DEPTH, Design, TraceError, expression_variables, read_design
 
 
 def clock_pin(cell):
@@ -49,24 +47,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        flow_home = os.environ.get("FLOW_HOME")
-        if not flow_home:
-            raise TraceError("FLOW_HOME is not set")
-        liberty = sorted(glob.glob(os.path.join(flow_home, LIBERTY_GLOB)))
-        if not liberty:
-            raise TraceError("no Liberty files found")
-
-        # read the netlist and its cells
-        print(f"gated-reset: reading {arguments.netlist}", flush=True)
-        netlist = read_netlist(arguments.netlist, arguments.top)
-        masters = {master for master, _ in netlist.instances.values()}
-        modelled = model_modules(arguments.models)
-        cells = read_liberty(liberty, masters - modelled)
-        missing = sorted(masters - modelled - set(cells))
-        if missing:
-            raise TraceError(f"no Liberty and no model for {', '.join(missing[:6])}")
-        for master in modelled & masters:
-            cells[master] = Cell(master)
+        netlist, cells = read_design(arguments.netlist, arguments.top, arguments.models, None, "gated-reset")
         design = Design(netlist, cells, {})
 
         # start at the outputs of the reset synchronizers
@@ -79,7 +60,7 @@ def main():
                 net = design.pin_net(name, output)
                 if net is not None and not isinstance(net, tuple):
                     pending.append(net)
-        print(f"gated-reset: {len(netlist.instances)} instances, {len(syncs)} synchronizer cells", flush=True)
+        print(f"gated-reset: {len(syncs)} synchronizer cells", flush=True)
 
         # carry the resets forward through logic to registers and gate enables
         seen = set(pending)

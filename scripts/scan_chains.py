@@ -776,6 +776,38 @@ def model_modules(paths):
     return names
 
 
+def read_design(path, top, models, liberty, label):
+    """Read a flat netlist and the Liberty functions of its cells. Macros with a model are opaque."""
+    if not liberty:
+        flow_home = os.environ.get("FLOW_HOME")
+        if not flow_home:
+            raise TraceError("FLOW_HOME is not set and no Liberty is given")
+        liberty = sorted(glob.glob(os.path.join(flow_home, LIBERTY_GLOB)))
+    if not liberty:
+        raise TraceError("no Liberty files found")
+
+    print(f"{label}: reading {path}", flush=True)
+    netlist = read_netlist(path, top)
+    masters = {master for master, _ in netlist.instances.values()}
+    modelled = model_modules(models)
+    print(f"{label}: {len(netlist.instances)} instances of {len(masters)} cells, "
+          f"reading {len(liberty)} Liberty files", flush=True)
+    cells = read_liberty(liberty, masters - modelled)
+
+    # cells without pins in use (fill, tap, decap) get an empty model
+    connected = {master for master, pins in netlist.instances.values() if pins}
+    for master in masters - modelled - set(cells) - connected:
+        cells[master] = Cell(master)
+    missing = sorted(masters - modelled - set(cells))
+    if missing:
+        raise TraceError(f"no Liberty and no model for {', '.join(missing[:6])}")
+
+    # macros are opaque to a trace: their pins are neither loads nor drivers
+    for master in modelled & masters:
+        cells[master] = Cell(master)
+    return netlist, cells
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a flat netlist in shift mode.")
     parser.add_argument("netlist")
@@ -792,35 +824,9 @@ def main():
             os.remove(os.path.join(arguments.out, name))
 
     try:
-        if arguments.liberty:
-            liberty = arguments.liberty
-        else:
-            flow_home = os.environ.get("FLOW_HOME")
-            if not flow_home:
-                raise TraceError("FLOW_HOME is not set and no Liberty is given")
-            liberty = sorted(glob.glob(os.path.join(flow_home, LIBERTY_GLOB)))
-        if not liberty:
-            raise TraceError("no Liberty files found")
-
-        print(f"scan: reading {arguments.netlist}", flush=True)
-        netlist = read_netlist(arguments.netlist, arguments.top)
+        netlist, cells = read_design(arguments.netlist, arguments.top, arguments.models, arguments.liberty, "scan")
         masters = {master for master, _ in netlist.instances.values()}
         modelled = model_modules(arguments.models)
-        print(f"scan: {len(netlist.instances)} instances of {len(masters)} cells, "
-              f"reading {len(liberty)} Liberty files", flush=True)
-        cells = read_liberty(liberty, masters - modelled)
-        # cells without pins in use (fill, tap, decap) get an empty model
-        connected = {master for master, pins in netlist.instances.values() if pins}
-        for master in masters - modelled - set(cells) - connected:
-            cells[master] = Cell(master)
-        missing = sorted(masters - modelled - set(cells))
-        if missing:
-            raise TraceError(f"no Liberty and no model for {', '.join(missing[:6])}")
-
-        # macros are opaque to the trace: their pins are neither loads nor drivers
-        for master in modelled & masters:
-            cells[master] = Cell(master)
-
         design = Design(netlist, cells, dict(SHIFT_HOLDS))
         scan_out = {design.find(f"scan_out[{n}]"): f"scan_out[{n}]" for n in range(arguments.chains)}
         chains = []
