@@ -103,3 +103,9 @@ max = 153
 [[goal]]
 figure = "bench_lane_latency_cycles"
 max = 14
+
+# outline frozen at RTL freeze: core 203.472 x 127.17 um at 53% of the
+# synthesized cells and SRAMs, 1.6:1, with a 2.16 um margin to the die
+[[goal]]
+figure = "die_area_um2"
+max = 27380
