@@ -46,6 +46,9 @@ proc misses {stage} {
   expr {[tcl::mathop::+ {*}$counts] + ($hold < $::env(HOLD_SLACK_MARGIN) / 2.0)}
 }
 
+source $::env(DMT_FLOW_DIR)/hold_report.tcl
+report_hold_ends eco $::env(HOLD_SLACK_MARGIN)
+
 if {![misses before]} {
   puts "eco: nothing to repair, the routed design is passed on"
 } else {

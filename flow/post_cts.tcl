@@ -10,26 +10,6 @@ proc output_iterm {inst} {
   return NULL
 }
 
-# The trunk runs from each clock pin through single-load buffers to the first branch:
-# route it on M6 and M7 at double width and spacing.
-foreach port {clk ring_clk} {
-  set net [[$block findBTerm $port] getNet]
-  set trunk {}
-  while {$net ne "NULL"} {
-    lappend trunk $net
-    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-    if {[llength $loads] != 1} break
-    set inst [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set net [[output_iterm $inst] getNet]
-  }
-  foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-  set_net_routing -layers M6-M7 [get_nets [lmap net $trunk {$net getName}]]
-  puts "cts: $port trunk of [llength $trunk] nets on M6-M7 at double width and spacing"
-}
-
 # the net at the head of a clock subtree: up through the tree's buffers and inverters
 proc subtree_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -95,9 +75,34 @@ define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode func
 source $::env(DMT_FLOW_DIR)/repair_limits.tcl
+source $::env(DMT_FLOW_DIR)/clock_balance.tcl
+
+# The trunk runs from each clock pin through single-load buffers to the first branch:
+# route it on M6 and M7 at double width and spacing.
+foreach port {clk ring_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set trunk {}
+  while {$net ne "NULL"} {
+    lappend trunk $net
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[output_iterm $inst] getNet]
+  }
+  foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  set_net_routing -layers M6-M7 [get_nets [lmap net $trunk {$net getName}]]
+  puts "cts: $port trunk of [llength $trunk] nets on M6-M7 at double width and spacing"
+}
+
+# list the hold ends under the margin before repair
+source $::env(DMT_FLOW_DIR)/hold_report.tcl
+estimate_parasitics -placement
+report_hold_ends cts $::env(HOLD_SLACK_MARGIN)
 
 # repair limits, setup and hold over both modes, then legalize
-estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 source $::env(DMT_FLOW_DIR)/repair_scan_enable.tcl
