@@ -25,7 +25,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
   SDC_FILE=$(abspath $(DMT_SDC)) SYNTH_NETLIST_FILES=$(DMT_ABS)/synth.v \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*' \
-  DMT_REPORTS=$(DMT_REPORTS)
+  DMT_REPORTS=$(DMT_REPORTS) DMT_REPAIR_OPTIONS=$(abspath tools/repair_options.tcl)
 ORFS_RESULTS = $(DMT_ABS)/flow/results/asap7/dmt/base
 comma := ,
 empty :=
@@ -138,18 +138,18 @@ check-floorplan: $(DMT_STAMP)/place.done
 
 # clock tree, with the SRAMs joined after it and repair against port budgets
 CTS_INPUTS = $(DMT_STAMP)/place.done flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/repair_limits.tcl \
-  flow/repair_scan_enable.tcl constraints/shift.sdc
+  flow/repair_scan_enable.tcl flow/clock_balance.tcl flow/hold_report.tcl constraints/shift.sdc tools/repair_options.tcl
 cts: $(DMT_STAMP)/cts.done
 $(DMT_STAMP)/cts.hash: FORCE $(DMT_STAMP)/place.done
 	$(call stage_hash,$(CTS_INPUTS))
 $(DMT_STAMP)/cts.done: $(DMT_STAMP)/cts.hash
 	@rm -f $@
 	@$(call timed,$(ORFS) do-cts > $(DMT_BUILD)/cts.log 2>&1,cts)
-	@grep -hE "^cts:" $(DMT_ABS)/flow/logs/asap7/dmt/base/4_1_cts.log || true
+	@grep -hE "^cts:|^balance:|^hold:" $(DMT_ABS)/flow/logs/asap7/dmt/base/4_1_cts.log || true
 	sha256sum $(ORFS_RESULTS)/4_cts.odb > $@
 
 # global and detailed routing, fill
-ROUTE_INPUTS = $(DMT_STAMP)/cts.done flow/config.mk
+ROUTE_INPUTS = $(DMT_STAMP)/cts.done flow/config.mk flow/repair_limits.tcl tools/repair_options.tcl
 route: $(DMT_STAMP)/route.done
 $(DMT_STAMP)/route.hash: FORCE $(DMT_STAMP)/cts.done
 	$(call stage_hash,$(ROUTE_INPUTS))
@@ -162,7 +162,8 @@ $(DMT_STAMP)/route.done: $(DMT_STAMP)/route.hash
 # the final DEF, netlist and merged GDS of the flow variant eco
 ORFS_ECO = $(DMT_ABS)/flow/results/asap7/dmt/eco
 ECO_INPUTS = $(DMT_STAMP)/route.done flow/config.mk flow/eco.tcl flow/repair_limits.tcl \
-  flow/repair_scan_enable.tcl flow/pre_final_report.tcl constraints/shift.sdc
+  flow/repair_scan_enable.tcl flow/hold_report.tcl flow/pre_final_report.tcl constraints/shift.sdc \
+  tools/repair_options.tcl
 eco: $(DMT_STAMP)/eco.done
 $(DMT_STAMP)/eco.hash: FORCE $(DMT_STAMP)/route.done
 	$(call stage_hash,$(ECO_INPUTS))
@@ -171,7 +172,7 @@ $(DMT_STAMP)/eco.done: $(DMT_STAMP)/eco.hash
 	@mkdir -p $(ORFS_ECO)
 	@$(call timed,$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
 	  DMT_ECO_FROM=$(ORFS_RESULTS)/5_route.odb > $(DMT_BUILD)/eco.log 2>&1,eco)
-	@grep -E "^eco:" $(DMT_BUILD)/eco.log
+	@grep -E "^eco:|^hold:" $(DMT_BUILD)/eco.log
 	@$(call timed,$(ORFS) FLOW_VARIANT=eco do-6_report do-gds > $(DMT_BUILD)/final.log 2>&1,final files)
 	cp $(ORFS_ECO)/6_1_fill.sdc $(ORFS_ECO)/6_final.sdc
 	cp $(ORFS_ECO)/6_final.def $(DMT_BUILD)/final.def
