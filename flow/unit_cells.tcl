@@ -11,72 +11,9 @@ read_verilog $::env(UNIT_NETLIST)
 link_design dmt
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set units {u_setup u_decoder u_height_store u_walker u_lane u_assembler u_ring}
-
-proc is_state {inst} {
-  expr {[[$inst getMaster] getType] eq "BLOCK" || [regexp {^(DFF|SDF|DLL|DHL|ICG)} [[$inst getMaster] getName]]}
-}
-
-proc driver_inst {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return NULL }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { return [$other getInst] }
-  }
-  return NULL
-}
-
-# Registers and macros belong to the unit their name begins with. The flat netlist names no
-# logic, so each gate counts with the unit whose registers it feeds, and failing that with the
-# unit whose registers feed it.
-set unit_of {}
-set queue {}
-foreach inst [$block getInsts] {
-  if {![is_state $inst]} continue
-  set unit top
-  foreach prefix $units {
-    if {[string match "${prefix}.*" [$inst getName]]} { set unit $prefix }
-  }
-  dict set unit_of $inst $unit
-  lappend queue $inst
-}
-set states $queue
-while {[llength $queue]} {
-  set next {}
-  foreach inst $queue {
-    set unit [dict get $unit_of $inst]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set driver [driver_inst $iterm]
-      if {$driver eq "NULL" || [dict exists $unit_of $driver] || [is_state $driver]} continue
-      dict set unit_of $driver $unit
-      lappend next $driver
-    }
-  }
-  set queue $next
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $unit_of $inst]} continue
-  set frontier [list $inst]
-  set found top
-  for {set depth 0} {$depth < 32 && $found eq "top" && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach current $frontier {
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set driver [driver_inst $iterm]
-        if {$driver eq "NULL"} continue
-        if {[dict exists $unit_of $driver]} {
-          set found [dict get $unit_of $driver]
-        } else {
-          lappend next $driver
-        }
-      }
-    }
-    set frontier $next
-  }
-  dict set unit_of $inst $found
-}
+source [file join [file dirname [info script]] units.tcl]
+set units $::dmt_units
+set unit_of [unit_of_cells $block]
 
 # sum by unit, and the threshold mix over all standard cells
 set table {}

@@ -614,6 +614,95 @@ if {$se_pins != $scan_cells || $inverted_pins || $tree_worst > [flow_setting LAN
   pass "scan_en reaches all $se_pins scan enables through a buffer tree, largest fanout $tree_worst"
 }
 
+# units against their bands: cell area, the box of the middle 90% of it, centroid and share in band
+source [file join $root flow units.tcl]
+set bands {
+  u_setup         {0.00 0.25}
+  u_decoder       {0.00 0.25}
+  u_height_store  {0.25 0.35}
+  u_lane          {0.35 0.75}
+  u_assembler     {0.75 1.00}
+  u_ring          {0.00 0.50}
+}
+set column_x0 ""
+set column_x1 ""
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+  set b [$inst getBBox]
+  if {$column_x0 eq "" || [$b xMin] < $column_x0} { set column_x0 [$b xMin] }
+  if {$column_x1 eq "" || [$b xMax] > $column_x1} { set column_x1 [$b xMax] }
+}
+set unit_of [unit_of_cells $block]
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE BLOCK}} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  set b [$inst getBBox]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  dict lappend cells [dict get $unit_of $inst] \
+    [list [expr {([$b xMin] + [$b xMax]) / 2}] [expr {([$b yMin] + [$b yMax]) / 2}] $area]
+}
+
+# x or y below which a share of the area lies
+proc area_quantile {entries index share} {
+  set total [tcl::mathop::+ 0.0 {*}[lmap entry $entries {lindex $entry 2}]]
+  set sum 0.0
+  foreach entry [lsort -integer -index $index $entries] {
+    set sum [expr {$sum + [lindex $entry 2]}]
+    if {$sum >= $share * $total} { return [lindex $entry $index] }
+  }
+  lindex [lindex [lsort -integer -index $index $entries] end] $index
+}
+
+set unit_rows {}
+puts [format "check: units %-15s %6s %9s  %-27s  %-13s  %-9s  %6s  %s" unit cells "area um2" \
+  "box of 90% (um)" "centroid (um)" band "in band" "west / east of the height store"]
+foreach unit [concat $::dmt_units top] {
+  if {![dict exists $cells $unit]} continue
+  set entries [dict get $cells $unit]
+  set total 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  set west 0.0
+  set east 0.0
+  foreach entry $entries {
+    lassign $entry x y area
+    set total [expr {$total + $area}]
+    set sum_x [expr {$sum_x + $x * $area}]
+    set sum_y [expr {$sum_y + $y * $area}]
+    if {$column_x0 ne "" && $x < $column_x0} { set west [expr {$west + $area}] }
+    if {$column_x1 ne "" && $x > $column_x1} { set east [expr {$east + $area}] }
+  }
+  set box [list [um [area_quantile $entries 0 0.05]] [um [area_quantile $entries 1 0.05]] \
+    [um [area_quantile $entries 0 0.95]] [um [area_quantile $entries 1 0.95]]]
+  set centroid [list [um [expr {$sum_x / $total}]] [um [expr {$sum_y / $total}]]]
+  set band "--"
+  set inside "--"
+  if {[dict exists $bands $unit]} {
+    lassign [dict get $bands $unit] from to
+    set x0 [expr {[$core xMin] + $from * [$core dx]}]
+    set x1 [expr {[$core xMin] + $to * [$core dx]}]
+    set in 0.0
+    foreach entry $entries {
+      lassign $entry x y area
+      if {$x >= $x0 && $x <= $x1} { set in [expr {$in + $area}] }
+    }
+    set band [format "%.0f-%.0f%%" [expr {100 * $from}] [expr {100 * $to}]]
+    set inside [format "%.0f%%" [expr {100 * $in / $total}]]
+  }
+  set line [format "%-15s %6d %9.1f  %6.1f %6.1f %6.1f %6.1f  %6.1f %6.1f  %-9s  %6s  %3.0f%% / %3.0f%%" $unit \
+    [llength $entries] $total {*}$box {*}$centroid $band $inside [expr {100 * $west / $total}] [expr {100 * $east / $total}]]
+  puts "check: units $line"
+  lappend unit_rows $line
+}
+if {[info exists ::env(CHECK_UNITS_REPORT)] && $::env(CHECK_UNITS_REPORT) ne ""} {
+  set stream [open $::env(CHECK_UNITS_REPORT) w]
+  puts $stream "units of $def, cell area without fill and taps, box of the middle 90% of the area"
+  foreach line $unit_rows { puts $stream $line }
+  close $stream
+}
+
 if {[llength $failures]} {
   puts "check_floorplan: FAIL, [llength $failures] problems"
   exit 1
