@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG ?= signoff/dmt.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: all bench coverage model ci signoff check-routed gated-reset
+.PHONY: all bench coverage model ci signoff check-routed fanout-routed gated-reset
 
 all: final
 
@@ -44,6 +44,14 @@ signoff:
 check-routed:
 	CHECK_DEF=build/dmt/final.def CHECK_NETLIST=build/dmt/synth.v \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# lane-register fanout on the routed design, at most 16 loads on each lane register's own net
+FANOUT_ROUTED_DEF ?= build/dmt/final.def
+fanout-routed:
+	@test -f $(FANOUT_ROUTED_DEF) || { echo "fanout: FAIL no routed design $(FANOUT_ROUTED_DEF)"; exit 1; }
+	@mkdir -p build/dmt/reports
+	FANOUT_DEF=$(FANOUT_ROUTED_DEF) FANOUT_REPORT=build/dmt/reports/fanout_routed.rpt \
+	  openroad -exit -no_init -no_splash scripts/report_fanout.tcl
 
 # every register that takes a synchronous reset must be clocked during the
 # reset, so the check must first reject a netlist that breaks this
