@@ -9,10 +9,16 @@ read_lef $platform/lef/fakeram7_128x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
+# find the unit of every cell, gates by the registers they feed
+source [file join [file dirname [info script]] units.tcl]
+set block [ord::get_db_block]
+set unit_of [unit_of_cells $block]
+
 # Colour the cells by unit and show the macros, pins and the wires on M6 and M7. The lower
 # wires, the supply straps and the fill cells are left out, since they would cover the rest.
+# The legend stands in a margin east of the die, in the colours of the highlight groups.
 proc take_picture {} {
-  gui::fit
+  global block unit_of
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/M6" visible true
   gui::set_display_controls "Layers/M7" visible true
@@ -22,11 +28,23 @@ proc take_picture {} {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  set group 0
-  foreach unit {u_setup u_decoder u_height_store u_walker u_lane u_assembler u_ring} {
-    select -type Inst -name "$unit.*" -highlight $group
-    incr group
+  gui::set_display_controls "Misc/Labels" visible true
+  dict for {inst unit} $unit_of {
+    set group [lsearch -exact $::dmt_units $unit]
+    if {$group >= 0} { gui::highlight_inst [$inst getName] $group }
   }
-  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  set width [expr {double([$die xMax]) / $dbu}]
+  set height [expr {double([$die yMax]) / $dbu}]
+  set margin [expr {0.25 * $width}]
+  set step [expr {$height / 10}]
+  set y [expr {$height - $step}]
+  foreach unit $::dmt_units colour {green yellow cyan magenta red dark_green dark_magenta} {
+    gui::add_label [expr {$width + 0.12 * $margin}] $y [string range $unit 2 end] "left center" $colour 14
+    set y [expr {$y - $step}]
+  }
+  save_image -area [list 0 0 [expr {$width + $margin}] $height] -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show "take_picture" false
