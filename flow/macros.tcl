@@ -37,8 +37,11 @@ proc place_one {inst x y orientation} {
   puts [format "macro: %s %s at %.3f %.3f" [$inst getName] $orientation $x $y]
 }
 
-# Stack the height store in the 25-35% band, pins mirrored to face the lane. Centre the column
-# when both gaps to the core edges stay wide routing channels, else abut the north edge.
+# Stack the height store in the 20-30% band with its pins facing west, toward the decoder, which
+# writes and reads it over 428 nets, and the lane's height stage, which reads it over 260. Setup
+# and the lane lie east of the column, since setup's banks take 720 bits from setup and give the
+# lane 3,078. Centre the column when both gaps to the core edges stay wide routing channels, else
+# abut the north edge.
 # Leave 2.16 um between the macros: abutted, the wire to the lowest pin of one macro comes
 # too close to the M4 obstruction of the macro below.
 set master [[lindex $height_store 0] getMaster]
@@ -48,15 +51,15 @@ set stack_gap $::env(MACRO_STACK_GAP_UM)
 set column [expr {4 * $height + 3 * $stack_gap}]
 
 # Centre the column between a VDD and a VSS strap that the cluster grid feeds, picking the pair
-# in the band nearest 30% of the width. The column blocks the M8 straps over its whole height,
+# in the band nearest 25% of the width. The column blocks the M8 straps over its whole height,
 # so its SRAMs draw their current along the M9 straps alone.
-set centre [expr {$core_lx + 0.30 * $core_width}]
+set centre [expr {$core_lx + 0.25 * $core_width}]
 set best_share 1.0
 set strap_pitch $::env(PDN_M9_PITCH_UM)
 set feed [expr {$core_lx + $::env(PDN_M9_OFFSET_UM) + $strap_pitch / 4}]
 while {$feed < $core_ux} {
   set share [expr {($feed - $core_lx) / $core_width}]
-  if {$share >= 0.25 && $share <= 0.35 && abs($share - 0.30) < abs($best_share - 0.30)} {
+  if {$share >= 0.20 && $share <= 0.30 && abs($share - 0.25) < abs($best_share - 0.25)} {
     set centre $feed
     set best_share $share
   }
@@ -70,7 +73,7 @@ if {$gap >= $sliver} {
   set y [expr {$core_uy - $column}]
 }
 foreach inst $height_store {
-  place_one $inst $x $y MY
+  place_one $inst $x $y R0
   set y [expr {$y + $height + $stack_gap}]
 }
 

@@ -271,7 +271,7 @@ foreach inst $macros {
   }
 }
 
-# height store: a column in the 25-35% band, pins facing east
+# height store: a column in the 20-30% band, pins facing west
 set column {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
@@ -282,8 +282,8 @@ set column [lmap entry [lsort -integer -index 0 $column] {lindex $entry 1}]
 set previous ""
 foreach inst $column {
   set b [$inst getBBox]
-  if {[dict get $facing [$inst getName]] ne "east"} {
-    fail "[$inst getName] does not face east toward the lane"
+  if {[dict get $facing [$inst getName]] ne "west"} {
+    fail "[$inst getName] does not face west toward the decoder"
   }
   if {$previous ne ""} {
     set p [$previous getBBox]
@@ -298,8 +298,8 @@ if {[llength $column]} {
   set first_box [[lindex $column 0] getBBox]
   set centre [expr {([um [$first_box xMin]] + [um [$first_box xMax]]) / 2 - [um [$core xMin]]}]
   set share [expr {$centre / $core_width}]
-  if {$share < 0.25 || $share > 0.35} {
-    fail [format "height store column centre at %.0f%% of the width, not in 25-35%%" [expr {100 * $share}]]
+  if {$share < 0.20 || $share > 0.30} {
+    fail [format "height store column centre at %.0f%% of the width, not in 20-30%%" [expr {100 * $share}]]
   } else {
     pass [format "height store column at %.0f%% of the width" [expr {100 * $share}]]
   }
@@ -614,16 +614,10 @@ if {$se_pins != $scan_cells || $inverted_pins || $tree_worst > [flow_setting LAN
   pass "scan_en reaches all $se_pins scan enables through a buffer tree, largest fanout $tree_worst"
 }
 
-# units against their bands: cell area, the box of the middle 90% of it, centroid and share in band
+# Units against their bands: cell area, the box of the middle 90% of it, centroid and share in
+# band. The decoder lies west of the height store, setup and the lane between it and 80% of the
+# width, the assembler in the east quarter and the ring in the west half.
 source [file join $root flow units.tcl]
-set bands {
-  u_setup         {0.00 0.25}
-  u_decoder       {0.00 0.25}
-  u_height_store  {0.25 0.35}
-  u_lane          {0.35 0.75}
-  u_assembler     {0.75 1.00}
-  u_ring          {0.00 0.50}
-}
 set column_x0 ""
 set column_x1 ""
 foreach inst $macros {
@@ -632,6 +626,11 @@ foreach inst $macros {
   if {$column_x0 eq "" || [$b xMin] < $column_x0} { set column_x0 [$b xMin] }
   if {$column_x1 eq "" || [$b xMax] > $column_x1} { set column_x1 [$b xMax] }
 }
+set column_west [expr {double($column_x0 - [$core xMin]) / [$core dx]}]
+set column_east [expr {double($column_x1 - [$core xMin]) / [$core dx]}]
+set bands [list u_decoder [list 0.0 $column_west] u_height_store [list $column_west $column_east] \
+  u_setup [list $column_east 0.80] u_lane [list $column_east 0.80] u_assembler {0.75 1.0} u_ring {0.0 0.5}]
+set band_share_min 0.75
 set unit_of [unit_of_cells $block]
 set cells {}
 foreach inst [$block getInsts] {
@@ -690,6 +689,11 @@ foreach unit [concat $::dmt_units top] {
     }
     set band [format "%.0f-%.0f%%" [expr {100 * $from}] [expr {100 * $to}]]
     set inside [format "%.0f%%" [expr {100 * $in / $total}]]
+    set centre_x [expr {$sum_x / $total}]
+    if {$unit ne "u_height_store" && ($centre_x < $x0 || $centre_x > $x1 || $in < $band_share_min * $total)} {
+      fail [format "%s has %.0f%% of its cell area in its band of %s, centroid at %.0f%% of the width" $unit \
+        [expr {100 * $in / $total}] $band [expr {100 * ($centre_x - [$core xMin]) / [$core dx]}]]
+    }
   }
   set line [format "%-15s %6d %9.1f  %6.1f %6.1f %6.1f %6.1f  %6.1f %6.1f  %-9s  %6s  %3.0f%% / %3.0f%%" $unit \
     [llength $entries] $total {*}$box {*}$centroid $band $inside [expr {100 * $west / $total}] [expr {100 * $east / $total}]]
