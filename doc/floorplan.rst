@@ -49,23 +49,76 @@ routed design to 60.9%.
 Bands
 -----
 
+The bands follow the traffic between the units. Counted on the synthesized
+netlist as nets that leave one unit for another, the largest flows are:
+
+=====================================  =====
+from, to                               nets
+=====================================  =====
+setup's two constant banks, lane       3,078
+setup, each of its banks               about 710
+inputs, setup                          259
+height store, lane                     260
+height store, decoder                  230
+decoder, height store                  198
+lane, assembler                        145
+inputs, decoder                        131
+=====================================  =====
+
+Setup's banks hold the constants of the base triangles that the lane works
+on, so setup and the lane must lie together, with no macro between them.
+The decoder writes the height store and reads it back, so it belongs at
+the pins of the height store. The height store column therefore stands
+between the decoder and setup, with its pins facing the decoder, and the
+lane's height stage reaches round it to the same pins.
+
 =============  ================  ==============================================
 band           x (um in core)    contents
 =============  ================  ==============================================
-0 to 25%       0 to 50.5         input registers, setup, decoder
-25 to 35%      50.5 to 70.8      height store column, centred at 34% (61.1 to
-                                 77.8)
-35 to 75%      70.8 to 151.6     the lane
-75 to 100%     151.6 to 202.2    assembler, output registers, boundary store,
-                                 triangle ports south of it
+0 to 19%       0 to 39.5         input registers, decoder
+19 to 28%      39.5 to 56.2      height store column, pins facing west
+28 to 80%      56.2 to 162.8     setup with its banks, and the lane
+75 to 100%     152.6 to 203.5    assembler, walker, output registers, boundary
+                                 store, triangle ports south of it
 south edge     west half         ring node and configuration registers
 =============  ================  ==============================================
 
 Only the macros are fixed. The placer keeps the units in these bands by
-their connections to the pins and the macros. The picture in
-``doc/layout.png``, which ``make picture`` draws from the final DEF, shows
-the result: the cells of each unit in a colour of their own, the macros,
-the pins and the wires on M6 and M7.
+their connections to the pins and the macros. ``make check-floorplan``
+measures where each unit lies. Gates are given the unit of the registers
+they feed, and the check fails a unit whose centroid lies outside its band
+or that has less than 75% of its cell area in it. On the routed design of
+run final-8 (``make check-routed``):
+
+===================  ======  ==========  ==================  =============  =======  ==============
+unit                 cells   area (um2)  90% box (um)        centroid (um)  in band  west / east of
+                                                                                     height store
+===================  ======  ==========  ==================  =============  =======  ==============
+``u_setup``          15,551  2,952.2     11-130, 9-112       85.4, 59.0     83%      15% / 83%
+``u_decoder``        6,549   1,082.2     5-34, 12-71         19.2, 40.3     100%     100% / 0%
+``u_height_store``   294     1,477.2     50, 30-102          49.7, 65.9     98%      2% / 0%
+``u_walker``         2,320   354.0       37-198, 26-48       158.8, 35.0    --       11% / 89%
+``u_lane``           43,299  5,644.3     24-159, 12-125      102.3, 73.8    82%      11% / 85%
+``u_assembler``      5,900   3,680.8     164-201, 17-88      177.8, 79.0    100%     0% / 100%
+``u_ring``           606     100.5       34-52, 3-17         40.3, 8.0      100%     66% / 1%
+===================  ======  ==========  ==================  =============  =======  ==============
+
+Coordinates are die coordinates. The part of the lane west of the column
+is its height stage, which maps the SRAM outputs at their pins, and part
+of the direction interpolators. Setup's scale and bias registers and its
+FP16 multiply-add, which feed that stage, lie west of the column too.
+
+The picture in ``doc/layout.png``, which ``make picture`` draws from the
+final DEF, shows every cell in the colour of its unit, with a legend, and
+the macros, the pins and the wires on M6 and M7.
+
+Until run final-7 the column stood at 34% with its pins facing east, and
+the bands put setup west of it. The placer split setup and the lane around
+the column instead: 69% of setup's area lay east of it and 37% of the
+lane's west of it, and global routing overflowed by 751 tracks across it.
+Moving the registers into those bands by script made the overflow worse
+(417 to 1,873 tracks before the clock tree), because setup's banks then
+drove the lane from across the column (run final-8).
 
 Macros
 ------
@@ -77,12 +130,12 @@ horizontal M4 tracks.
 ==================================  ======  =============  ================================
 macro                               orient  origin (um)    pins face
 ==================================  ======  =============  ================================
-``u_height_store.u_buf0_bank0``     ``MY``  63.23, 19.44   east, toward the lane
-``u_height_store.u_buf0_bank1``     ``MY``  63.23, 43.20   east
-``u_height_store.u_buf1_bank0``     ``MY``  63.23, 66.96   east
-``u_height_store.u_buf1_bank1``     ``MY``  63.23, 90.72   east
-``u_assembler.g_store[0]``          ``R0``  154.41, 45.60  west, toward the lane
-``u_assembler.g_store[1]``          ``MY``  171.13, 45.60  east, toward the output registers
+``u_height_store.u_buf0_bank0``     ``R0``  41.63, 19.44   west, toward the decoder
+``u_height_store.u_buf0_bank1``     ``R0``  41.63, 43.20   west
+``u_height_store.u_buf1_bank0``     ``R0``  41.63, 66.96   west
+``u_height_store.u_buf1_bank1``     ``R0``  41.63, 90.72   west
+``u_assembler.g_store[0]``          ``R0``  155.70, 45.60  west, toward the lane
+``u_assembler.g_store[1]``          ``MY``  172.42, 45.60  east, toward the output registers
 ==================================  ======  =============  ================================
 
 The four height-store macros (16.72 by 21.6 um) stand in one column. They
@@ -94,14 +147,15 @@ wide, and abuts the north edge otherwise. Here the gaps are 16.2 and
 17.28 um.
 
 East-west, the column is centred between the pair of M9 straps (one VDD,
-one VSS) that the cluster grid feeds nearest to 30% of the core width,
-within the 25 to 35% band. For this core that is x = 71.59 um, 34.3% of the
+one VSS) that the cluster grid feeds nearest to 25% of the core width,
+within the 20 to 30% band. For this core that is x = 50.0 um, 23.5% of the
 width. The column cuts the M8 straps over its whole height, so the SRAMs
 draw their current along the M9 straps above them, and a column whose VSS
 straps carry no feed point has to bring its current sideways through the
-thin M4 pins of the macros. At 30% (x = 62.8 um) the nearest VSS feed point
-lay 10.2 um east of the column's centre line, and the sign-off drop analysis
-read 10.3% on VSS at ``u_height_store.u_buf1_bank0``.
+thin M4 pins of the macros. An earlier column at 30% of the width
+(x = 62.8 um) had its nearest VSS feed point 10.2 um east of its centre
+line, and the sign-off drop analysis read 10.3% on VSS at
+``u_height_store.u_buf1_bank0``.
 
 The two boundary-store macros (16.72 by 84 um) stand back to back against
 the north core edge, so their edges without pins abut. The east macro's pin
@@ -144,7 +198,13 @@ straps                 M8       0.32        5.4                   horizontal, ea
 
 The rails are joined to the M9 straps by via stacks of up to eight cut
 columns, and the SRAMs' M4 supply pins by a macro grid of stacks of two
-columns. Every array has its cuts 78 nm apart. With the grid generator's
+columns. Each M4 supply stripe of an SRAM keeps one stack, under one of
+the straps of its net, taking the straps in turn from stripe to stripe.
+Over an SRAM, M6 is the only horizontal routing layer, and with a stack at
+every stripe under every strap the stack pads left 3 of about 7 M6 tracks
+a gcell under each strap. The routes across the height store column then
+overflowed by up to 662 tracks on M6 (run final-7). One stack carries a
+stripe's share of the SRAM's 2 or 5 mW, a few tens of uA. Every array has its cuts 78 nm apart. With the grid generator's
 own pitch of 66 nm, the V6 cuts stood 34 nm apart, and the DRC deck, which
 wants 45 nm, found 23,395 markers in the stacks. The wider pitch keeps the
 number of cuts, so the drop does not change.
@@ -193,22 +253,33 @@ place of a leaf buffer. Fed from the leaf net itself, the SRAMs were clocked
 377.6 ps.
 
 ``ring_clk`` gets its own tree of 14 buffers in three levels from its pin
-on the south edge.
+on the south edge. That tree alone reaches the ring registers about 200 ps
+before ``clk`` reaches the core registers. In ``shift`` both clocks come
+from the tester on the same edge, so every path from a ring register to a
+core register then needed about 190 ps of hold buffers. After the tree is
+built, ``flow/clock_balance.tcl`` puts ``BUFx2`` cells in LVT at the
+``ring_clk`` pin, one at a time, until the mean arrival at the ring
+registers reaches that at the core registers. Ten are needed, 18.6 ps
+each. The ``func`` constraints cut every path between the two clocks, so
+the delay changes nothing there, and the ring's port budgets count from
+its own mean arrival.
 
-The routed tree, timed at SS with the extracted parasitics by ``make
-clock-check``:
+The routed trees of run final-8, timed at SS with the flow's extraction by
+``make clock-check``:
 
 ===========================  ==================  ===========
 figure                       measured            limit
 ===========================  ==================  ===========
-``clk`` register latency     283.5 to 317.5 ps
-``clk`` register skew        34.0 ps             80 ps
-SRAM clock pins              304.4 to 323.4 ps
-insertion delay              323.4 ps            350 ps
-``ring_clk`` latency         96 to 107 ps
+``clk`` register latency     277.8 to 311.4 ps
+``clk`` register skew        33.6 ps             80 ps
+SRAM clock pins              286.5 to 311.6 ps
+insertion delay              311.6 ps            350 ps
+``ring_clk`` latency         288.5 to 311.5 ps
 ===========================  ==================  ===========
 
-The ``ring_clk`` figures are the tree builder's, before routing.
+With the height store at 23.5% of the width its clock pins are nearer the
+``clk`` pin, and the insertion delay fell from 335.0 ps (run final-7) to
+311.6 ps. The latest pin is now that of the boundary store.
 
 Repair after the tree
 ---------------------
@@ -217,14 +288,59 @@ After the tree the constraints are read again, so that the port budgets
 follow the built tree, and timing is repaired in both modes at once: the
 ``func`` constraints at SS and FF, and the ``shift`` constraints in scenes
 of their own at SS and FF. In ``shift`` both clocks come from the tester in
-phase, so the paths from the ring's ``hold`` registers into the core's
-``copy`` registers have a hold check that ``func`` drops. The ``ring_clk``
-tree is about 200 ps shorter than the ``clk`` tree, so each of these 34
-paths needs about 150 ps of delay. The repair adds about 2,800 hold
-buffers over both modes. It works to a hold margin of 10 ps
-and a slew and capacitance margin of 15% and 10% below the libraries'
-limits, because the placed estimates run a few percent short of the
-extracted wires on long nets.
+phase, so the paths from the ring's registers into the core's have a hold
+check that ``func`` drops. The repair works to a hold margin of 10 ps and a
+slew and capacitance margin of 15% and 10% below the libraries' limits,
+because the placed estimates run a few percent short of the extracted
+wires on long nets. Global routing repairs hold again in ``func`` on its
+own estimates, and the ECO in both modes on the extracted wires.
+
+Before the repairs after the tree and in the ECO, the flow writes a table
+of the ends under the hold margin by scene, launch and capture clock, unit
+and pin kind (``reports/hold_cts.rpt``, ``reports/hold_eco.rpt``). In run
+final-8 the largest groups after the tree were these (FF, slacks in ps, the
+deficit summed over the ends):
+
+================================  ===========  =====  =====  =======
+from, to                          pin          ends   worst  deficit
+================================  ===========  =====  =====  =======
+setup, setup                      scan input   1,039  -10.0  4,329
+inputs, decoder                   data         991    -8.3   8,995
+inputs, setup                     data         220    -32.8  3,174
+setup, lane                       scan input   93     -6.1   447
+lane, assembler                   SRAM input   70     -5.4   496
+================================  ===========  =====  =====  =======
+
+Each ``cb_data`` bit feeds the eight beat registers of the decoder and
+each ``bt_data`` bit the three of setup. The input budgets count from the
+mean clock arrival, and registers behind clock gates are clocked up to
+25 ps after it, so their inputs need delay. Scan inputs need it where a
+chain passes from a register clocked early to one clocked late.
+
+The router's hold repair also pads ends that meet the margin narrowly. It
+is set to mend only the ends that miss it (``tools/``): on the routed design
+of run final-6 that reached the margin with 26 buffers where padding added
+1,271.
+
+==========================  ==========  ==========  ==========
+hold buffers                final-6     final-7     final-8
+==========================  ==========  ==========  ==========
+after the clock tree        2,465       2,084       2,276
+after global routing        1,369       418         569
+in the ECO                  1,271       224         128
+total                       5,105       2,726       2,973
+area                        406.4 um2   208.4 um2   230.5 um2
+==========================  ==========  ==========  ==========
+
+The hold margin covers the difference between the flow's timing and
+sign-off's. ``signoff run --only slack`` on the layout of final-6 gave
+per-end hold slacks that lay from 8.2 ps below to 18.3 ps above the flow's
+at FF, and from 5.6 ps below to 4.7 ps above at SS. On the 2,707 ends
+within 20 ps of hold in the flow, sign-off read 4.0 ps less to 6.7 ps more.
+The largest shortfall, 8.2 ps, is at a write data input of the height
+store. The margin of 10 ps covers it with 1.8 ps to spare for the changes
+from one layout to the next, on top of the 8 ps of hold uncertainty that
+both count.
 
 Both modes hold ``scan_en`` by case analysis, and the timer gives a net
 that case analysis holds no slew at all. Repair therefore never saw the
@@ -270,10 +386,10 @@ way it writes the final DEF, netlist and GDS (``build/dmt/final.*``), which
 sign-off reads. ``make final`` runs it and then the final timing report,
 and ``make signoff`` runs both.
 
-In the last run the routed design met hold in both modes by 0.6 ps and
-left 9 slew misses in the ``scan_en`` tree. The ECO added 1,199 buffers and
-resized 245 cells, which brought every end to the 10 ps margin and the slew
-misses to none, and the router left no marker.
+In run final-8 the routed design met hold in both modes by 4.6 ps, with
+139 ends under the margin, and broke no slew or capacitance limit. The ECO
+added 128 hold buffers, which brought every end to the 10 ps margin, and
+the router left no marker.
 
 Hand-off views
 --------------
@@ -316,4 +432,5 @@ floating-point weights before use, so each drives 10 loads or fewer and none
 is cloned. Every repair step of the flow holds all nets to a fanout of 16, so
 the other lane registers get buffer trees. ``scripts/report_fanout.tcl``
 reports every lane register after global placement and after placement, and
-fails above 16.
+fails above 16. ``make fanout-routed`` runs it on the routed design
+(``build/dmt/final.def``) and fails as well when there is none.

@@ -27,6 +27,8 @@ run                stage reached         WNS         TNS          hold    overfl
 `final-6`_         GDS, new outline      +12.6       0            +11.9   685       0     11,413.3 um2, 60.9%
 `signoff-3`_       whole sign-off        +24.6       0            +11.5   --        0     same layout as final-6, PASS
 `signoff-4`_       whole sign-off        +24.6       0            +11.5   --        0     same layout, cb_ready check, PASS
+`final-7`_         GDS, hold repair      +11.1       0            +9.7    751       0     11,231.8 um2, 60.2%
+`final-8`_         GDS, height store     +17.0       0            +10.1   74        0     11,178.7 um2, 60.0%
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -43,6 +45,8 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _final-6: final-6.rst
 .. _signoff-3: signoff-3.rst
 .. _signoff-4: signoff-4.rst
+.. _final-7: final-7.rst
+.. _final-8: final-8.rst
 
 Stage times
 -----------
