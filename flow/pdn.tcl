@@ -24,46 +24,6 @@ define_pdn_grid -name sram -voltage_domains CORE -macro \
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.078 0.078}
 pdngen
 
-# Thin the stacks over the SRAMs. pdngen joins every M4 supply stripe to every M9 strap above it,
-# and each stack's pads on M5 to M8 take M6 tracks, the only horizontal layer over a macro:
-# under each strap the routes across the height store column kept 3 of about 7 tracks a gcell.
-# Keep one stack for each stripe, taking the straps in turn from stripe to stripe.
-set block [ord::get_db_block]
-set removed 0
-set kept 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  set box [$inst getBBox]
-  foreach net_name {VDD VSS} {
-    set stacks {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach shape [$swire getWires] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] in {M4 M9}} continue
-        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-        dict lappend stacks $y [list $x $shape]
-      }
-    }
-    set stripe 0
-    foreach y [lsort -integer [dict keys $stacks]] {
-      set columns [lsort -integer -unique [lmap entry [dict get $stacks $y] {lindex $entry 0}]]
-      set keep [lindex $columns [expr {$stripe % [llength $columns]}]]
-      foreach entry [dict get $stacks $y] {
-        lassign $entry x shape
-        if {$x == $keep} {
-          incr kept
-        } else {
-          odb::dbSBox_destroy $shape
-          incr removed
-        }
-      }
-      incr stripe
-    }
-  }
-}
-puts "pdn: $removed shapes of SRAM stacks removed, $kept kept"
-
 # Draw the M8 straps by hand, because pdngen counts rails under any M8 strap as cut off
 # from M9. Each strap is 0.32 um wide and centred on a rail of its own net, so it lands on
 # that net's stacks and clears the other net's stacks 0.27 um away. Straps stop short of the
