@@ -43,7 +43,7 @@ endef
 timed = start=$$(date +%s); $(1); status=$$?; \
   echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(DMT_TIMES); exit $$status
 
-.PHONY: synth floorplan place cts route eco final picture views eqcheck early check-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final picture views equivalence early check-floorplan FORCE
 
 # synthesis
 SYNTH_INPUTS = $(DMT_RTL) $(DMT_SDC) tools/synth.tcl
@@ -101,7 +101,7 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(DMT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220
   $(DMT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(DMT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(DMT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(DMT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
   $(DMT_LIB)/fakeram7_128x64.lib $(DMT_LIB)/fakeram_256x128.lib
-eqcheck: $(DMT_STAMP)/place.done
+equivalence: $(DMT_STAMP)/place.done
 	@rm -rf $(DMT_EQ) && mkdir -p $(DMT_EQ)/in $(DMT_EQ)/out
 	$(GATESYN) ref --top dmt $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(DMT_EQ)/in/ref.findings -o $(DMT_EQ)/in/ref.v $(abspath $(DMT_RTL)) > $(DMT_EQ)/out/ref.log 2>&1
@@ -124,7 +124,7 @@ eqcheck: $(DMT_STAMP)/place.done
 	  echo "threads: $(FLOW_THREADS)"; \
 	  echo "report_json: 'out/report.json'"; \
 	  echo "log_file: 'out/eqcheck.log'"; } > $(DMT_EQ)/job.yaml
-	@cd $(DMT_EQ) && $(call timed,taskset -c $(FLOW_CPUS) $(EQCHECK) --config job.yaml > out/run.log 2>&1,eqcheck)
+	@cd $(DMT_EQ) && $(call timed,taskset -c $(FLOW_CPUS) $(EQCHECK) --config job.yaml > out/run.log 2>&1,equivalence)
 	@grep -i "verdict" $(DMT_EQ)/out/run.log
 
 # the sign-off command's early checks on the placed design
