@@ -26,7 +26,7 @@ ci: bench coverage model
 	$(MAKE) levels
 	$(MAKE) place
 	$(MAKE) gated-reset
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 

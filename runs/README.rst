@@ -16,7 +16,7 @@ run                stage reached         WNS         TNS          hold    overfl
 `synth-1`_         synthesis             -30 (est.)  --           --      --        --    9,241.9 um2, 53% at sizing
 `place-1`_         placement, no repair  -110.7      -19,257.5    +6.2    --        --    57.9%
 `place-2`_         placement             +16.1       0            +2.6    --        --    59.0%, scan check failed
-`eqcheck-1`_       equivalence           --          --           --      --        --    no answer with unit borders
+`equivalence-1`_   equivalence           --          --           --      --        --    no answer with unit borders
 `final-1`_         GDS                   not timed   not timed    --      620       3     11,269.9 um2, 61.2%
 `final-2`_         GDS                   +17.9       0            +5.6    379       0     11,148.6 um2, 60.7%
 `signoff-1`_       whole sign-off        +23.0       0            -154.5  --        0     same layout as final-2
@@ -32,7 +32,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
-.. _eqcheck-1: eqcheck-1.rst
+.. _equivalence-1: equivalence-1.rst
 .. _final-1: final-1.rst
 .. _final-2: final-2.rst
 .. _signoff-1: signoff-1.rst

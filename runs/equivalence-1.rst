@@ -1,16 +1,13 @@
-eqcheck-1: equivalence with the units kept apart
-================================================
+equivalence-1: equivalence with the units kept apart
+====================================================
 
 Synthesis first kept the border of each unit, so that every cell could be
 counted by unit. The equivalence check of the placed netlist against the RTL
-then ended without an answer::
+then ended without an answer: 25,693 registers of the reference had no
+partner in the placed netlist. The lines of the log are kept with the
+equivalence tool's notes in ``tools/README.rst``.
 
-    diagnosis: registers without partner (none found): golden _15679_[0], golden _15681_[0] and 252 more
-    diagnosis: 25693 registers have no partner
-    Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register
-    that has no partner, such as a copy or a cloned clock gate; a mode such as settled frees the registers
-
-A run in the reset-and-replace mode, on the units before they were joined in
+A run that starts both designs from reset, on the units before they were joined in
 the top level, ended the same way after 18 minutes, with
 802 registers of the reference left unknown.
 
@@ -22,17 +19,17 @@ pair with the reference, and the RTL holds many data registers without a
 reset, whose power-up values a paired or reset-based proof must choose.
 Synthesis is now flat, and the cells are counted by unit from the
 connectivity of the netlist instead: a gate counts with the unit whose
-registers it feeds. The check runs in the settled mode, in which registers
+registers it feeds. The check now runs in a mode in which registers
 are free and the designs need only agree after a few cycles.
 
 ========================  ==================  ==================
 figure                    before              after
 ========================  ==================  ==================
 cells after synthesis     65,082              62,681
-verdict                   INCONCLUSIVE        EQUIVALENT
+verdict                   no answer           equivalent
 time                      25 min, no answer   27 s
 ========================  ==================  ==================
 
-The pass is claimed with ``scan_en`` held at 0 and ``control_rule: off``, so
+The pass is claimed with ``scan_en`` held at 0 and the control rule off, so
 glitches on clocks and resets and the crossings between the two clocks are
 not judged by this check. The scan outputs are removed from both designs.
