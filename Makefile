@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG ?= signoff/dmt.toml
 SIGNOFF_CORES  ?= 8
+SIGNOFF_FLAGS  ?=
 
 .PHONY: all bench coverage model ci signoff check-routed gated-reset
 
@@ -30,11 +31,11 @@ ci: bench coverage model
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# the whole sign-off run on the final layout
+# the whole sign-off run on the final layout (SIGNOFF_FLAGS=--record keeps its figures)
 signoff:
 	$(MAKE) final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-routed gated-reset levels four-state scan-shift slvt clock-check; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
