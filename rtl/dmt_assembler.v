@@ -468,8 +468,16 @@ module dmt_assembler #(
   end
 
   // check ports, credits and the queue
-  assert property (@(posedge clk) disable iff (!rst_n) lane_valid |-> $past(fresh_take, 10));
-  assert property (@(posedge clk) disable iff (!rst_n) store_valid |-> $past(resend_take, 10));
+  // The latency checks look ten cycles back, so they judge only cycles whose
+  // history lies after the reset: a random start leaves older cycles unknown.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    lane_valid && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+      && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9) && $past(rst_n, 10)
+      |-> $past(fresh_take, 10));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    store_valid && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+      && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9) && $past(rst_n, 10)
+      |-> $past(resend_take, 10));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(vtx0_valid && vtx1_valid && vtx0_data[133:128] == vtx1_data[133:128]));
