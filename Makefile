@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG ?= signoff/dmt.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: all bench coverage model ci signoff check-routed gated-reset
+.PHONY: all bench coverage model ci signoff check-routed gated-reset check-views
 
 all: final
 
@@ -57,6 +57,30 @@ gated-reset:
 	    cat build/checks/gated_reset_bad.log; echo "gated-reset: FAILED, $(GATED_RESET_BAD) was not rejected"; exit 1; \
 	  fi
 	python3 scripts/check_gated_reset.py build/dmt/synth.v --models tests/models/fakeram7_128x64.v tests/models/fakeram_256x128.v
+
+# sign-off slack by mode and corner on the final layout, which the views are held to
+VIEWS_SLACK = build/signoff_slack
+$(VIEWS_SLACK)/report.json: build/dmt/final.def
+	signoff run $(SIGNOFF_CONFIG) --only slack -j 2 --out $(VIEWS_SLACK)
+
+# the hand-off views read back, after the check has rejected an abstract with four faults
+PYTHON_EXE ?= python3
+VIEWS_DIR ?= build/views
+VIEWS_BAD = build/checks/views_bad
+VIEW_FILES = dmt.gds dmt.lef dmt.v dmt_SS.lib dmt_FF.lib dmt_SS.spef dmt_FF.spef dmt_func.sdc dmt_shift.sdc
+check-views: $(VIEWS_SLACK)/report.json
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@for view in $(filter-out dmt.lef,$(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD)/$$view; done
+	@python3 tests/cases/views_bad_lef.py $(VIEWS_DIR)/dmt.lef $(VIEWS_BAD)/dmt.lef
+	@$(PYTHON_EXE) scripts/check_views.py $(VIEWS_BAD) --only lef > $(VIEWS_BAD)/check.log 2>&1; \
+	  for finding in "FAIL lef: class CORE" "FAIL lef: size 207.792 x 125 um" "FAIL lef: pin clk on M5" \
+	    "FAIL lef: pin vtx0_valid .* planned east" "FAIL 4 findings in lef"; do \
+	    grep -q "^views: $$finding" $(VIEWS_BAD)/check.log || \
+	      { cat $(VIEWS_BAD)/check.log; echo "check-views: FAILED, the bad abstract was not rejected for '$$finding'"; exit 1; }; \
+	  done; \
+	  echo "check-views: the bad abstract in $(VIEWS_BAD) was rejected for all four faults, as it must be"
+	taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --signoff $(VIEWS_SLACK)/report.json \
+	  --layout build/dmt/final.def
 
 include tools/flow.mk
 include tools/checks.mk
