@@ -3,7 +3,33 @@
 set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
-puts "views: $corner from $::env(VIEWS_DEF) and $::env(VIEWS_SDC)"
+puts "views: $corner from $::env(VIEWS_DEF)"
+
+# read the final layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_128x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(VIEWS_DEF)
+
+# The technology LEF gives the cuts no resistance, so take the platform's via values
+# (kilohms in setRC.tcl) before extracting, as the sign-off extraction does.
+if {[info exists ::env(VIEWS_EXTRACT)]} {
+  set rc [open $platform/setRC.tcl]
+  set cuts [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $rc]]
+  close $rc
+  foreach {line layer kilohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {1000.0 * $kilohms}]
+  }
+  puts "views: resistance of [expr {[llength $cuts] / 3}] cut layers from setRC.tcl"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/dmt_$corner.spef
+  puts "views: wrote dmt_$corner.spef"
+  exit
+}
 
 # read one corner only, so that each view keeps its own delays
 set lib_dir $platform/lib/NLDM
@@ -16,19 +42,11 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_128x64.lib
 read_liberty $lib_dir/fakeram_256x128.lib
-
-# read the final layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_128x64.lef
-read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(VIEWS_DEF)
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
+puts "views: constraints $::env(VIEWS_SDC)"
 
 # constraints as the block was timed
 if {[info exists ::env(VIEWS_WRITE_SDC)]} {
@@ -37,13 +55,10 @@ if {[info exists ::env(VIEWS_WRITE_SDC)]} {
   exit
 }
 
-# parasitics and the timing model of this corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/dmt_$corner.spef
+# the timing model of this corner, on the parasitics of the views
 read_spef $out/dmt_$corner.spef
 write_timing_model -library_name dmt_$corner -cell_name dmt $out/dmt_$corner.lib
-puts "views: wrote dmt_$corner.spef and dmt_$corner.lib"
+puts "views: wrote dmt_$corner.lib"
 
 # the abstract, once
 if {[info exists ::env(VIEWS_LEF)]} {
