@@ -191,7 +191,9 @@ $(DMT_STAMP)/final.done: $(DMT_STAMP)/final.hash
 	@grep -E "^final:|Percentage drop|Worstcase IR drop" $(DMT_BUILD)/final_report.log
 	sha256sum $(DMT_BUILD)/final.def > $@
 
-# hand-off views: GDS, abstract, Liberty and parasitics at SS and at FF, netlist and constraints
+# hand-off views: GDS, abstract, Liberty and parasitics at SS and at FF, netlist and constraints.
+# laypnr's own extraction gave 6.6 ps less setup slack at SS than the sign-off extraction, and
+# openroad's gives the same slack, so openroad writes the parasitics, once: the kit has one set of rules.
 VIEWS_DIR ?= build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_RUN = taskset -c $(FLOW_CPUS) $(LAYPNR) -no_splash -exit flow/views.tcl
@@ -200,6 +202,10 @@ views: $(DMT_STAMP)/final.done
 	cp $(DMT_BUILD)/final.gds $(VIEWS_DIR)/dmt.gds
 	cp $(DMT_BUILD)/final.v $(VIEWS_DIR)/dmt.v
 	grep -v "^set_driving_cell" $(DMT_SDC) > $(VIEWS_WORK)/func_models.sdc
+	VIEWS_CORNER=SS VIEWS_EXTRACT=1 VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_DIR=$(VIEWS_DIR) \
+	  taskset -c $(FLOW_CPUS) $(OPENROAD) -exit -no_init -no_splash flow/views.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
+	  || { tail -5 $(VIEWS_WORK)/spef.log; exit 1; }
+	cp $(VIEWS_DIR)/dmt_SS.spef $(VIEWS_DIR)/dmt_FF.spef
 	VIEWS_CORNER=SS VIEWS_LEF=1 VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/SS.log 2>&1 || { tail -5 $(VIEWS_WORK)/SS.log; exit 1; }
 	VIEWS_CORNER=FF VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
@@ -212,6 +218,7 @@ views: $(DMT_STAMP)/final.done
 	@for view in dmt.gds dmt.lef dmt.v dmt_SS.lib dmt_FF.lib dmt_SS.spef dmt_FF.spef dmt_func.sdc dmt_shift.sdc; do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "views: FAIL $$view is missing or empty"; exit 1; }; done
 	@echo "views: all nine views in $(VIEWS_DIR)"
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(VIEWS_DIR)
 
 # a small picture of the layout, from the final DEF where there is one
 PICTURE_DEF = $(firstword $(wildcard $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
