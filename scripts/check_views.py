@@ -455,6 +455,12 @@ def check_liberty(report, views, work, netlist, jobs):
             high = liberty_statement(text, clock, "max_clock_tree_path")
             period = liberty_statement(text, clock, "minimum_period")
             latency = next((line.split()[2:] for line in flat[1] if line.startswith(f"latency {clock} ")), None)
+            mean = next((line.split()[2:] for line in flat[1] if line.startswith(f"mean-latency {clock} ")), None)
+            if latency is None or mean is None:
+                report.fail(part, f"{corner}: the block's session gave no latency of {clock}")
+                continue
+            report.say(part, f"{corner}: {clock} mean arrival at the block's {mean[1]} registers {float(mean[0]):.1f} ps "
+                             f"with the derates, which the port budgets count from")
             if low is None or high is None:
                 report.fail(part, f"{corner}: the model states no insertion delay for {clock}")
                 continue

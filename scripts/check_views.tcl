@@ -162,6 +162,18 @@ if {$part eq "flat"} {
     }
   }
 
+  # mean arrival at the registers, midway between early and late, which the port budgets count from
+  foreach clock {clk ring_clk} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      incr count
+    }
+    puts "mean-latency $clock [expr {$total / $count}] $count"
+  }
+
   # The model states the clock latency without the derates, over every sink, SRAMs included.
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
