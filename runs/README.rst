@@ -27,6 +27,7 @@ run                stage reached         WNS         TNS          hold    overfl
 `final-6`_         GDS, new outline      +12.6       0            +11.9   685       0     11,413.3 um2, 60.9%
 `signoff-3`_       whole sign-off        +24.6       0            +11.5   --        0     same layout as final-6, PASS
 `signoff-4`_       whole sign-off        +24.6       0            +11.5   --        0     same layout, cb_ready check, PASS
+`views-1`_         hand-off views        +24.6       0            +11.5   --        --    same layout, views read back, PASS
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -43,13 +44,15 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _final-6: final-6.rst
 .. _signoff-3: signoff-3.rst
 .. _signoff-4: signoff-4.rst
+.. _views-1: views-1.rst
 
 Stage times
 -----------
 
 Times of the last run (final-6), on 8 cores of the 15-core machine. The
 layout steps run the stock flow on the router named in ``tools/``. The
-views and the floorplan check were not timed again in that run.
+floorplan check was not timed again in that run. The hand-off views with
+their check took 9 to 10 minutes on 2 cores in views-1.
 
 =======================  ===========
 stage                    time
