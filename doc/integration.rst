@@ -2,89 +2,273 @@ Integration
 ===========
 
 ``dmt`` is delivered as one flat hard macro for each graphics processing
-cluster. This document tells you what the cluster needs to place, power,
-clock and connect it. The ports and their protocols are in the interface
-document (Interface).
+cluster. This document gives what you need to place, power, clock and
+connect it. The ports and their protocols are specified in the interface
+document (Interface), and the port budgets in the clocking document (Clocks
+and resets, section Port budgets). Figures name the run that gave them:
+the layout is that of run ``final-6``, its sign-off is ``signoff-3``, and
+the views were written and read back in run ``views-1``.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into
-``build/views/``:
+``make views`` writes the hand-off views from the routed database into
+``build/views/`` and then runs ``make check-views``, which reads every view
+back with the open tools and holds it to the plan (run ``views-1``).
 
-=====================  ==============================================
-view                   file
-=====================  ==============================================
-layout                 ``dmt.gds``
-abstract               ``dmt.lef``
-timing, slow corner    ``dmt_SS.lib`` (SS, 0.63 V, 100 C)
-timing, fast corner    ``dmt_FF.lib`` (FF)
-netlist                ``dmt.v``
-parasitics             ``dmt_SS.spef``, ``dmt_FF.spef``
-constraints            ``dmt_func.sdc``, ``dmt_shift.sdc``
-=====================  ==============================================
+=====================  ====================================================
+file                   contents
+=====================  ====================================================
+``dmt.gds``            the merged layout, with the SRAMs as empty cells
+``dmt.lef``            the abstract: outline, pins, supply straps and
+                       obstructions
+``dmt_SS.lib``         timing model at SS (0.63 V, 100 C)
+``dmt_FF.lib``         timing model at FF
+``dmt.v``              the final netlist, flat, with the scan chains
+``dmt_SS.spef``        parasitics of the final layout
+``dmt_FF.spef``        the same parasitics, since the kit has one set of
+                       extraction rules
+``dmt_func.sdc``       functional constraints as signed off, stand-alone
+``dmt_shift.sdc``      scan shift constraints as signed off, stand-alone
+=====================  ====================================================
 
-The floorplan document (Floorplan, section "Hand-off views") says how each
-view is made.
-
-Each timing view is written in a session with only its own corner loaded,
-from constraints without the port driving cells, so that the arcs do not
-count the driver twice and the fast view does not carry slow clock-to-output
-delays. The SRAMs have a typical view only, so every timing figure that
-passes through them is an estimate with a 10% derate.
+Each timing model is written in a session that loads only its own corner,
+from the functional constraints without the port driving cell, so that the
+driver is not counted into every arc. The two SDC files name only the
+netlist's own ports, pins and cells and the kit's libraries, and source no
+other file. Read on ``dmt.v`` and the SPEF of the corner, they give the
+sign-off setup and hold slack of both modes at SS and FF within 0.7 ps
+(``views-1``).
 
 Placement
 ---------
 
-The macro is a rectangle of 207.792 by 131.76 um with its long side
-east-west. Inputs of the front end are on the west edge, the vertex and
-triangle ports with their credits on the east edge, and the ring and scan
-ports on the south edge. ``clk`` enters at the southern end of the west edge,
-where the cluster spine is expected to run. Signals use M1 to M7 inside the
-macro. The west and east pins are on M4 and M6, and the south pins on M5 and
-M7.
+The macro is a rectangle of 207.792 by 131.76 um (27,378.7 um2), class
+``BLOCK``, with its origin at the lower left corner. Place it unrotated
+(``R0``). The pins are planned for the front end to the west, primitive
+setup to the east and the ring along the south, and ``clk`` at the
+southwest corner. A flipped placement moves each group to the opposite
+edge.
+
+The abstract blocks every metal layer from M1 to M9 over the whole
+outline, so route nothing across the macro. Signals reach the pins from
+outside the outline on the pin's own layer. Inside the macro, signals use
+M1 to M7 and the supply straps M8 and M9. The block's own cells stop
+2.16 um inside the west, east and north edges and 2.43 um inside the south
+edge.
+
+Keep standard-cell rows at least 2 um away from the outline, as the block
+does around its own SRAMs. Do not leave a strip of rows narrower than
+14 um between the macro and another macro or the core edge, because such
+rows get no tap cells. Each input goes straight into a flip-flop and each
+output comes straight from one, so place the front end's and primitive
+setup's port registers near their edges: the budgets of the clocking
+document leave them 420 ps (``bt_``), 500 ps (``cb_``) and 380 ps
+(``vtx``, ``tri`` and the credits) of the 943 ps cycle.
+
+Pins
+----
+
+All signal pins lie on the outline, each on its own track. Each interface
+takes the stretch of its edge given below, and the two layers of an edge
+alternate from pin to pin. Read the exact coordinates from the ``PIN``
+shapes in ``dmt.lef``, because the stretches below are those of
+``final-6`` and move with the layout.
+
+=================  =======================================================================  ===  ====  =====  ======  ==================
+interface          ports                                                                    dir  pins  edge   layers  stretch (um)
+=================  =======================================================================  ===  ====  =====  ======  ==================
+core clock         ``clk``                                                                  in   1     west   M6      y = 4.4
+core reset         ``rst_n``                                                                in   1     west   M4      y = 6.4
+compressed blocks  ``cb_valid``, ``cb_data[127:0]``                                         in   129   west   M4, M6  y = 6.7 to 47.6
+compressed blocks  ``cb_ready``                                                             out  1     west   M4, M6  among the above
+base triangles     ``bt_valid``, ``bt_data[255:0]``                                         in   257   west   M4, M6  y = 47.9 to 129.4
+base triangles     ``bt_ready``                                                             out  1     west   M4, M6  among the above
+triangle port 1    ``tri1_valid``, ``tri1_data[23:0]``                                      out  25    east   M4, M6  y = 2.6 to 12.5
+triangle port 1    ``tri1_credit``                                                          in   1     east   M4, M6  among the above
+triangle port 0    ``tri0_valid``, ``tri0_data[23:0]``                                      out  25    east   M4, M6  y = 12.8 to 22.7
+triangle port 0    ``tri0_credit``                                                          in   1     east   M4, M6  among the above
+vertex port 1      ``vtx1_valid``, ``vtx1_data[133:0]``                                     out  135   east   M4, M6  y = 23.0 to 76.1
+vertex port 1      ``vtx1_credit``                                                          in   1     east   M4, M6  among the above
+vertex port 0      ``vtx0_valid``, ``vtx0_data[133:0]``                                     out  135   east   M4, M6  y = 76.4 to 129.4
+vertex port 0      ``vtx0_credit``                                                          in   1     east   M4, M6  among the above
+ring               ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_clk``  in   19    south  M5, M7  x = 13.4 to 92.6
+ring               ``ring_out_valid``, ``ring_out_data[15:0]``                              out  17    south  M5, M7  among the above
+scan               ``scan_en``, ``scan_in[7:0]``                                            in   9     south  M5, M7  x = 106.3 to 182.9
+scan               ``scan_out[7:0]``                                                        out  8     south  M5, M7  among the above
+=================  =======================================================================  ===  ====  =====  ======  ==================
 
 Power
 -----
 
-The supply pins are the M9 straps, VDD and VSS alternating every 2.7 um.
-Connect the cluster grid to them from above. The block's own static drop
-was computed with feed points every 21.6 um on every fourth strap of each
-net; the drop in the cluster grid comes on top and must fit the share of
-the supply budget that the cluster keeps for itself. The power figures of
-the sign-off run are at the workload of the testbench (a stream of level-4
-triangles) with the SRAMs at 5 mW for each ``fakeram_256x128`` and 2 mW for
-each ``fakeram7_128x64``.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps: 38 of
+``VDD`` and 37 of ``VSS``, 1.2 um wide, 5.4 um apart on each net and
+alternating, from y = 2.39 to 129.64 um. Connect the cluster grid to them
+from above, through V9 from the Pad layer. The abstract blocks M9 between
+the straps.
+
+The specification allows a static drop of 3% on each rail at SS, shared
+between the block and the cluster grid, since their drops add. The block's
+share was computed with the cluster grid represented by feed points on
+every fourth strap of each net (21.6 um apart) and every 21.6 um along the
+strap, 60 points a net, whose coordinates stand under ``[power]`` in
+``signoff/dmt.toml`` (``views-1`` checks that each lies on a pin of its
+net). With the SRAMs at 5 mW for each ``fakeram_256x128`` and 2 mW for each
+``fakeram7_128x64``, the block drops 2.04% on ``VSS`` and 2.03% on ``VDD``
+(12.8 mV at ``u_height_store.u_buf1_bank0``, ``signoff-3``). The cluster
+grid must therefore deliver the supply to these points within 0.96% of
+0.63 V, about 6 mV. Feed the straps at this pitch or closer, because a
+sparser feed raises the block's share. The block draws 59.0 mW at SS on
+the testbench's workload (``signoff-3``).
 
 Clocks
 ------
 
-``clk`` has an insertion delay of at most 350 ps from its pin to the
-registers at SS. Balance primitive setup and the front end on the spine
-against the latency given in the slow timing view. ``ring_clk`` runs at
-250 MHz and is asynchronous to ``clk``; the block has its own synchronizers
-for every crossing, so the two clocks need no relation at the cluster.
+``clk`` (943 ps) enters at the southern end of the west edge and drives a
+tree inside the block. The timing models state its insertion delay, from
+the pin to the register and SRAM clock pins, as a pair of clock-tree
+arcs. At an input slew of 0 ps, without on-chip variation:
+
+==========  ============  ==================  ==================
+model       clock         earliest sink (ps)  latest sink (ps)
+==========  ============  ==================  ==================
+SS          ``clk``       258.5               314.6
+SS          ``ring_clk``  80.1                107.1
+FF          ``clk``       159.8               200.0
+FF          ``ring_clk``  47.8                64.2
+==========  ============  ==================  ==================
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the front end and primitive setup must be clocked at that
+latency. Balance the cluster spine so that their port registers see the
+clock when the block's registers do, on average 280.8 ps after the edge at
+``clk`` at SS and 174.0 ps at FF, with on-chip variation (``views-1``).
+The specification limits the insertion delay to 350 ps at SS, and the
+sign-off clock check measured 339.6 ps at the latest SRAM clock pin with
+5% on-chip variation and the port driver (``signoff-3``).
+
+Time the block by its models with propagated clocks and the same 5%
+on-chip variation as its sign-off (``set_timing_derate -early 0.95 -late
+1.05``). The models hold the variation in their setup and hold tables but
+not in their clock-to-output arcs, and only with the derate do those arcs
+give the block's own figures. Read so, each port agrees with the flat
+netlist to 2.8 ps or better (``views-1``). Measured from the edge at
+``clk``, at 0 ps slew and 10 fF:
+
+==================  =====  ===============  ===============  ===============  ===============
+port                dir    SS setup or      SS hold or       FF setup or      FF hold or
+                           latest out (ps)  earliest out     latest out       earliest out
+==================  =====  ===============  ===============  ===============  ===============
+``bt_valid``        in     115.0            172.0            44.4             121.9
+``bt_ready``        out    590.4            441.0            329.0            259.2
+``cb_valid``        in     33.7             217.8            3.0              138.4
+``cb_ready``        out    553.4            444.5            316.7            247.6
+``vtx0_valid``      out    490.5            416.6            275.8            238.5
+``tri0_valid``      out    495.4            418.8            278.7            240.1
+``vtx0_credit``     in     -75.1            165.4            -74.4            127.8
+``ring_in_valid``   in     48.0             48.2             17.7             31.1
+``ring_out_valid``  out    271.4            227.8            135.5            117.4
+==================  =====  ===============  ===============  ===============  ===============
+
+The ring ports count from the edge at ``ring_clk``. The models give the
+figures of every other port.
+
+The hold figures of the inputs are positive because the block's registers
+take the clock about 280 ps after the pin at SS. ``ring_clk`` runs at
+250 MHz and is asynchronous to ``clk``. Every crossing has its own
+synchronizer in the block, so the two clocks need no relation at the
+cluster.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-inside the block. Primitive setup must be reset by the same ``rst_n`` as the
-block, because the credit counters restart at the depth of its buffers. The
-front end must restart both of its streams at a triangle and block boundary
-after a core reset.
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released inside the block on the second rising edge of their own clock
+after the pin rises. ``bt_ready`` and ``cb_ready`` fall as soon as
+``rst_n`` is asserted, and the ring input accepts nothing during a ring
+reset.
+
+Reset primitive setup and the front end by the same ``rst_n`` as the block.
+The credit counters restart at ``CREDITS`` (16), the depth of primitive
+setup's buffers, and credit pulses during the reset are ignored. After a
+core reset the front end must restart both streams at their boundaries:
+the first beat accepted is beat 0 of a new base triangle and the first
+beat of a new block, and the first triangle pairs with the first block. A
+beat held offered across the reset is dropped. ``bt_ready`` stays low after
+a core reset until the core has fetched ``TARGET`` from the ring side.
+
+A ring reset alone clears the ring node and its registers and delivers the
+default ``TARGET`` to the core, which keeps working. Write ``TARGET`` only
+while the block is drained of base triangles: stop offering base-triangle
+beats, write, read ``STATUS`` until bit 3 is 0, and only then offer the
+next beat. Otherwise neighbouring triangles may use different values and
+leave cracks along their shared edges (Specification, section
+Configuration and resets).
 
 Ring
 ----
 
-The node adds three ``ring_clk`` cycles to the ring. It answers messages
-whose hop count has fallen to zero when they reach it, so its position in the
-daisy chain sets the hop count that software uses for it.
+The node is one hop of the cluster's register ring on ``ring_clk``. A
+message is three 16-bit flits in consecutive cycles (header, low and high
+data half) and must not be broken by an idle cycle. Every message leaves
+on ``ring_out`` exactly three ``ring_clk`` cycles after it came in, and
+``ring_out_data`` is zero while ``ring_out_valid`` is low. A message whose
+response bit is clear and whose hop count is zero is for this node, which
+applies the write or answers the read in place and sets the response bit.
+A message with a clear response bit and a non-zero hop count leaves with
+the hop count one lower. A message for the n-th node after the sender,
+counted from 0, therefore carries a hop count of n, and the node's place
+in the daisy chain sets the hop count that software uses for it. The registers
+(``ID`` at 0x00, ``TARGET`` at 0x01, ``STATUS`` at 0x02) are listed in the
+interface document (Interface, section Register ring).
 
 Scan
 ----
 
-The eight chains are shifted with ``scan_en`` high and both clocks at
-10 ns. Hold both resets high in shift. The chain lengths and the one lockup
-latch (where chain 1 passes from ``ring_clk`` to ``clk``) are printed by the
-floorplan check of the layout.
+The block has eight scan chains from ``scan_in[n]`` to ``scan_out[n]``,
+stitched by location after placement (``flow/scan_stitch.tcl``). The scan
+flop of the kit has only an inverted output, so a chain of odd length
+inverts the pattern.
+
+=======  ======  ===========================================  =========
+chain    flops   clocks                                       output
+=======  ======  ===========================================  =========
+0        1,645   ``clk``, from the core reset synchronizer    inverted
+1        1,645   145 on ``ring_clk`` from the ring reset      inverted
+                 synchronizer, a lockup latch, then 1,500 on
+                 ``clk``
+2        1,645   ``clk``                                      inverted
+3 to 7   1,644   ``clk``                                      as shifted
+=======  ======  ===========================================  =========
+
+The lengths and polarities are those of ``final-6``, as traced by
+``scripts/scan_chains.py`` and shifted through every chain by ``make
+scan-shift`` (``SCAN PASS`` in ``signoff-3``). The layout's own scan
+report gives them again on every build. To shift, hold ``scan_en`` high, hold
+``rst_n`` and ``ring_rst_n`` high, and run both clocks at 10 ns in phase
+from one source. The lockup latch (``scan_lockup_*``, a ``DLLx1``) keeps
+chain 1 correct where it passes from ``ring_clk`` to ``clk``. In shift
+every port has 4 ns outside the block (``dmt_shift.sdc``), ``scan_in[1]``
+is timed against ``ring_clk`` and every ``scan_out`` against ``clk``. The
+shift mode signs off with 4.9 ns of setup slack and 29.7 ps of hold slack
+at SS, and 11.5 ps of hold slack at FF (the sign-off timing of
+``final-6``, read again on the views in ``views-1``). Hold ``scan_en`` low in functional mode.
+
+What the figures rest on
+------------------------
+
+- The SRAMs have typical timing views only. Their cells are derated by 10%
+  instead of 5%, and every figure that passes through them is an estimate.
+  No port path passes an SRAM, but the models' minimum period and the
+  clock-tree arcs count the SRAM clock pins and paths.
+- The kit has no layout for ``fakeram7_128x64`` and ``fakeram_256x128``,
+  so ``dmt.gds`` holds them as empty cells of those names (four and two
+  instances). Before you run DRC or LVS on the cluster, replace them with
+  the layouts of the memories that they stand for, matching the platform's
+  abstracts ``fakeram7_128x64.lef`` and ``fakeram_256x128.lef`` in outline,
+  signal pins on M4 and supply pins.
+- The kit has no antenna rules, so no antenna check was made, and no
+  device-level LVS deck: LVS traces the metal to the cells' pins only. The
+  DRC deck ran on 59 of the die's 294 windows (``signoff-3``).
+- The timing models are generated by the timer from the routed block, not
+  characterized by circuit simulation.
