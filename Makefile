@@ -59,10 +59,11 @@ gated-reset:
 	  fi
 	python3 scripts/check_gated_reset.py build/dmt/synth.v --models tests/models/fakeram7_128x64.v tests/models/fakeram_256x128.v
 
-# sign-off slack by mode and corner on the final layout, which the views are held to
-VIEWS_SLACK = build/signoff_slack
+# sign-off slack by mode and corner on the final layout, which the views are held to; after a
+# whole run, VIEWS_SLACK=build/signoff/dmt takes its report instead
+VIEWS_SLACK ?= build/signoff_slack
 $(VIEWS_SLACK)/report.json: build/dmt/final.def
-	signoff run $(SIGNOFF_CONFIG) --only slack -j 2 --out $(VIEWS_SLACK)
+	signoff run $(SIGNOFF_CONFIG) --only slack -j $(SIGNOFF_CORES) --out $(VIEWS_SLACK)
 
 # the hand-off views read back, after the check has rejected an abstract with four faults
 PYTHON_EXE ?= python3
