@@ -16,7 +16,7 @@ run                stage reached         WNS         TNS          hold    overfl
 `synth-1`_         synthesis             -30 (est.)  --           --      --        --    9,241.9 um2, 53% at sizing
 `place-1`_         placement, no repair  -110.7      -19,257.5    +6.2    --        --    57.9%
 `place-2`_         placement             +16.1       0            +2.6    --        --    59.0%, scan check failed
-`eqcheck-1`_       equivalence           --          --           --      --        --    no answer with unit borders
+`equivalence-1`_   equivalence           --          --           --      --        --    no answer with unit borders
 `final-1`_         GDS                   not timed   not timed    --      620       3     11,269.9 um2, 61.2%
 `final-2`_         GDS                   +17.9       0            +5.6    379       0     11,148.6 um2, 60.7%
 `signoff-1`_       whole sign-off        +23.0       0            -154.5  --        0     same layout as final-2
@@ -27,6 +27,7 @@ run                stage reached         WNS         TNS          hold    overfl
 `final-6`_         GDS, new outline      +12.6       0            +11.9   685       0     11,413.3 um2, 60.9%
 `signoff-3`_       whole sign-off        +24.6       0            +11.5   --        0     same layout as final-6, PASS
 `signoff-4`_       whole sign-off        +24.6       0            +11.5   --        0     same layout, cb_ready check, PASS
+`views-1`_         hand-off views        +24.6       0            +11.5   --        --    same layout, views read back, PASS
 `final-7`_         GDS, hold repair      +11.1       0            +9.7    751       0     11,231.8 um2, 60.2%
 `final-8`_         GDS, height store     +17.0       0            +10.1   74        0     11,178.7 um2, 60.0%
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
@@ -34,7 +35,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _synth-1: synth-1.rst
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
-.. _eqcheck-1: eqcheck-1.rst
+.. _equivalence-1: equivalence-1.rst
 .. _final-1: final-1.rst
 .. _final-2: final-2.rst
 .. _signoff-1: signoff-1.rst
@@ -45,6 +46,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _final-6: final-6.rst
 .. _signoff-3: signoff-3.rst
 .. _signoff-4: signoff-4.rst
+.. _views-1: views-1.rst
 .. _final-7: final-7.rst
 .. _final-8: final-8.rst
 
@@ -53,7 +55,8 @@ Stage times
 
 Times of the last run (final-6), on 8 cores of the 15-core machine. The
 layout steps run the stock flow on the router named in ``tools/``. The
-views and the floorplan check were not timed again in that run.
+floorplan check was not timed again in that run. The hand-off views with
+their check took 9 to 10 minutes on 2 cores in views-1.
 
 =======================  ===========
 stage                    time
