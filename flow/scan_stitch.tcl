@@ -44,11 +44,6 @@ proc clock_root {net} {
   return ""
 }
 
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  list $x $y
-}
-
 # output net of a cell, made if the cell drives nothing yet
 proc output_net {block inst} {
   set out [output_iterm $inst]
@@ -292,21 +287,24 @@ for {set n 0} {$n < $chains} {incr n} {
     set last_cell $inst
   }
 
-  # drive scan_out[n] from the chain's end through one buffer, in place of the tie
+  # Drive scan_out[n] from the chain's end through one buffer at the pin, in place of the tie, so
+  # that repair buffers the wire from the chain's end and the kept buffer drives only the port.
+  # Placed at the last flop, one drove 220 um to its pin at 327 ps of slew against the limit of 320.
   set bterm [$block findBTerm "scan_out\[$n\]"]
+  set bbox [[lindex [$bterm getBPins] 0] getBBox]
   set port_net [$bterm getNet]
   set driver [driver_iterm $port_net]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
     $input disconnect
     $input connect $previous
+    [$driver getInst] setLocation [$bbox xMin] [$bbox yMin]
     lappend port_buffers [$driver getInst]
   } else {
     if {$driver ne "NULL"} {
       $driver disconnect
     }
-    lassign [location $last_cell] x y
-    set buffer [new_cell $block $buffer_master "scan_out_buffer_$n" $x $y]
+    set buffer [new_cell $block $buffer_master "scan_out_buffer_$n" [$bbox xMin] [$bbox yMin]]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
     lappend port_buffers $buffer
