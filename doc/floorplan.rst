@@ -198,13 +198,17 @@ straps                 M8       0.32        5.4                   horizontal, ea
 
 The rails are joined to the M9 straps by via stacks of up to eight cut
 columns, and the SRAMs' M4 supply pins by a macro grid of stacks of two
-columns. Each M4 supply stripe of an SRAM keeps one stack, under one of
-the straps of its net, taking the straps in turn from stripe to stripe.
-Over an SRAM, M6 is the only horizontal routing layer, and with a stack at
-every stripe under every strap the stack pads left 3 of about 7 M6 tracks
-a gcell under each strap. The routes across the height store column then
-overflowed by up to 662 tracks on M6 (run final-7). One stack carries a
-stripe's share of the SRAM's 2 or 5 mW, a few tens of uA. Every array has its cuts 78 nm apart. With the grid generator's
+columns, one at every M4 supply stripe under every M9 strap of its net.
+Over an SRAM, M6 is the only horizontal routing layer, and these stacks
+leave 3 of about 7 M6 tracks a gcell under each strap, so the column is a
+narrow passage for routes from west to east. Run final-8 kept one stack a
+stripe, taking the straps in turn. On the old floorplan that cut the
+overflow of a global route of the placed design from 417 to 124 tracks,
+but sign-off's static drop at ``u_height_store.u_buf1_bank0`` rose from
+2.04% to 4.40%, over the 3% limit. Every stack stays, and the floorplan
+keeps the traffic off the column instead (section Bands).
+
+Every array has its cuts 78 nm apart. With the grid generator's
 own pitch of 66 nm, the V6 cuts stood 34 nm apart, and the DRC deck, which
 wants 45 nm, found 23,395 markers in the stacks. The wider pitch keeps the
 number of cuts, so the drop does not change.
@@ -362,8 +366,12 @@ location along a serpentine of 5.4 um strips. Chains 0 and 1 start at the
 two reset synchronizers and continue from their reset outputs. Chain 1
 holds the ``ring_clk`` flops first and passes into the ``clk`` flops through
 one ``DLLx1`` lockup latch. Each chain drives its ``scan_out`` bit through
-one buffer, in place of the tie that the RTL gives it, and ``scan_en``
-reaches every scan enable through a buffer tree.
+one buffer at the pin, in place of the tie that the RTL gives it, and
+``scan_en`` reaches every scan enable through a buffer tree. The buffer is
+kept through every repair, so it stands at the pin and drives only the
+port, and repair buffers the wire from the chain's end to it. Placed at
+the chain's last flop, one drove 220 um of wire in run final-8 and broke
+the slew limit by 7 ps.
 
 The first stage of every ``dmt_sync`` (a ``meta`` register) is followed in
 its chain by its own second stage, the flop whose D it drives. The first
