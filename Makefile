@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG ?= signoff/dmt.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: all bench coverage model ci signoff check-routed gated-reset
+.PHONY: all bench coverage model ci signoff check-routed gated-reset proofs
 
 all: final
 
@@ -29,6 +29,11 @@ ci: bench coverage model
 	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# proofs of branches that no bench run reaches, each also run on a copy of
+# the RTL with its guard weakened, where it must fail
+proofs:
+	PROOF_CPUS=$(FLOW_CPUS) formal/run_proofs.sh
 
 # the whole sign-off run on the final layout
 signoff:
