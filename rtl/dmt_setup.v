@@ -35,11 +35,10 @@ module dmt_setup (
 );
 
   // working set states
-  localparam ST_IDLE = 3'd0;
-  localparam ST_LEVEL = 3'd1;
-  localparam ST_WAIT = 3'd2;
-  localparam ST_DIFF = 3'd3;
-  localparam ST_HOLD = 3'd4;
+  localparam ST_IDLE = 2'd0;
+  localparam ST_LEVEL = 2'd1;
+  localparam ST_WAIT = 2'd2;
+  localparam ST_DIFF = 2'd3;
 
   // last step of each sequence
   localparam LEVEL_LAST = 6'd44;
@@ -64,7 +63,7 @@ module dmt_setup (
   localparam [31:0] FP32_ONE = 32'h3f80_0000;
   localparam [15:0] FP16_ONE = 16'h3c00;
 
-  reg  [2:0]  state;
+  reg  [1:0]  state;
   reg  [5:0]  step;
 
   // beat buffer
@@ -708,7 +707,7 @@ module dmt_setup (
   reg         err_vertex_q;
 
   wire levels_done = (state == ST_LEVEL) & (step == LEVEL_LAST);
-  wire levels_known = levels_done | (state == ST_WAIT) | (state == ST_DIFF) | (state == ST_HOLD);
+  wire levels_known = levels_done | (state == ST_WAIT) | (state == ST_DIFF);
   wire lvl_load = levels_known & ~lvl_done & (~lvl_valid_q | lvl_ready);
   wire release_next = bank_release & (bank_release_id == bank_next);
   wire bank_free = ~(bank_next ? bank_busy[1] : bank_busy[0]) | release_next;
@@ -716,7 +715,7 @@ module dmt_setup (
   wire diff_start = (levels_done | (state == ST_WAIT)) & bank_free & tri_free;
   wire diff_done = (state == ST_DIFF) & (step == DIFF_LAST);
 
-  reg  [2:0] state_next;
+  reg  [1:0] state_next;
 
   always @(*) begin
     state_next = state;
@@ -738,11 +737,6 @@ module dmt_setup (
       end
       ST_DIFF: begin
         if (diff_done) begin
-          state_next = (lvl_done | lvl_load) ? ST_IDLE : ST_HOLD;
-        end
-      end
-      ST_HOLD: begin
-        if (lvl_load) begin
           state_next = ST_IDLE;
         end
       end

@@ -108,8 +108,13 @@ a level-4 triangle, so a stream of level-4 triangles finds the next triangle
 ready whenever the walker asks for one.
 
 The level entry for the decoder is held in a register until ``lvl_ready``
-takes it. The difference sequence does not wait for it, but the working set is
-not released before the entry has been loaded into that register.
+takes it. The difference sequence does not wait for it, and the entry has
+always been loaded by the time the sequence ends, so the working set is
+released at its last step. This holds because the difference sequence of a
+triangle starts only after the walker has taken the triangle before it, and
+the walker takes a triangle only with its decoded lattice, whose level entry
+the decoder has therefore already taken. The proof is described in
+*Verification*, section "Proofs".
 
 Banks
 -----
