@@ -581,10 +581,22 @@ module dmt_walker #(
   );
 
   // index the height as j(2^L+1) - j(j-1)/2 + i
-  wire [11:0] row_wide = {6'd0, row_j};
-  wire [11:0] row_pairs = row_wide * (row_wide - 12'd1);
-  wire [9:0]  row_start = ({4'd0, row_j} << row_level) + {4'd0, row_j} - row_pairs[10:1];
-  wire [9:0]  height_index = row_start + {4'd0, row_i};
+  // j(j-1)/2 comes from a table of constants, not a multiplier: the proof of
+  // the netlist against the RTL could not decide word_index[6] through the
+  // multiplier within its conflict limit.
+  wire [9:0] pairs_table [0:63];
+
+  genvar pair;
+
+  generate
+    for (pair = 0; pair < 64; pair = pair + 1) begin : g_pairs
+      assign pairs_table[pair] = pair * (pair - 1) / 2;
+    end
+  endgenerate
+
+  wire [9:0] row_pairs = pairs_table[row_j];
+  wire [9:0] row_start = ({4'd0, row_j} << row_level) + {4'd0, row_j} - row_pairs;
+  wire [9:0] height_index = row_start + {4'd0, row_i};
 
   reg       word_valid;
   reg [6:0] word_sequence;

@@ -105,9 +105,12 @@ snapped place (i, j). For a vertex inside edge k, ``issue_u`` holds n steps
 from the edge's first vertex, or 2^L - n when the edge's flip bit is set.
 ``issue_v`` holds j for every kind.
 
-The height index j(2^L + 1) - j(j - 1)/2 + i is formed with a small
-multiplier, and the word and position by multiplying with 205 and shifting
-by 10, which equals a division by five for every index up to 1028.
+The height index j(2^L + 1) - j(j - 1)/2 + i is formed with a table of
+j(j - 1)/2 for every 6-bit j, and the word and position by multiplying with
+205 and shifting by 10, which equals a division by five for every index up
+to 1028. The table replaces a multiplier through which the equivalence proof
+of the netlist could not decide ``word_index[6]`` (*Verification*, section
+"Proofs").
 
 These fields are computed in an address pipeline of four stages (place,
 snap, classify and index, divide), so the issue decision only compares
