@@ -1,5 +1,5 @@
 #!/bin/bash
-# Proofs of the unreached branches, each also run on a changed design
+# Proofs of unreached branches
 
 set -u
 cd "$(dirname "$0")/.."
@@ -12,7 +12,7 @@ status=0
 model() {
   local folder=$1 target=$2
   echo "proofs: reading $folder into $target"
-  taskset -c "$cpus" yosys -q -l "$target.log" -p "read_slang formal/cells.v $(ls "$folder"/*.v | tr '\n' ' ') --top dmt --ignore-assertions; script formal/prep.ys; write_rtlil $target" > /dev/null || {
+  taskset -c "$cpus" yosys -q -l "$target.log" -p "read_slang formal/cells.v $(ls "$folder"/*.v | tr '\n' ' ') --top dmt --ignore-assertions; script formal/prep.ys; write_rtlil $target" < /dev/null > /dev/null || {
     echo "proofs: FAIL reading $folder"
     exit 1
   }
@@ -24,7 +24,7 @@ prove() {
   local start=$(date +%s)
   python3 formal/ungate.py "$flat" "$run.il" "formal/$name.sv" > "$run.ungate.log" || return 2
   sed "s|build/formal/$name.il|$run.il|" "formal/$name.sby" > "$run.sby"
-  timeout 3600 taskset -c "$cpus" sby -f "$run.sby" prove -d "$run" > "$run.log" 2>&1
+  timeout 3600 taskset -c "$cpus" sby -f "$run.sby" prove -d "$run" < /dev/null > "$run.log" 2>&1
   local verdict=$(grep -o "DONE ([A-Z]*" "$run.log" | tail -1 | cut -c7-)
   echo "proofs: $name on $label: ${verdict:-NO ANSWER} in $(( $(date +%s) - start )) s"
   [ "$verdict" = "PASS" ] && return 0
@@ -41,7 +41,7 @@ while IFS=$'\t' read -r name file pattern change; do
   # reach the covers, so that the assumptions leave the property something to judge
   if grep -q "^cover$" "formal/$name.sby"; then
     start=$(date +%s)
-    timeout 3600 taskset -c "$cpus" sby -f "$out/${name}_design.sby" cover -d "$out/${name}_cover" > "$out/${name}_cover.log" 2>&1
+    timeout 3600 taskset -c "$cpus" sby -f "$out/${name}_design.sby" cover -d "$out/${name}_cover" < /dev/null > "$out/${name}_cover.log" 2>&1
     verdict=$(grep -o "DONE ([A-Z]*" "$out/${name}_cover.log" | tail -1 | cut -c7-)
     echo "proofs: $name covers: ${verdict:-NO ANSWER} in $(( $(date +%s) - start )) s"
     [ "$verdict" = "PASS" ] || status=1
