@@ -4,7 +4,7 @@ SIGNOFF_CONFIG ?= signoff/dmt.toml
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 
-.PHONY: all bench coverage model ci signoff check-routed gated-reset check-views
+.PHONY: all bench coverage model ci signoff check-routed gated-reset check-views proofs
 
 all: final
 
@@ -30,6 +30,11 @@ ci: bench coverage model
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# proofs of branches that no bench run reaches, each also run on a copy of
+# the RTL with its guard weakened, where it must fail
+proofs:
+	PROOF_CPUS=$(FLOW_CPUS) formal/run_proofs.sh
 
 # the whole sign-off run on the final layout (SIGNOFF_FLAGS=--record keeps its figures)
 signoff:
