@@ -30,6 +30,7 @@ run                stage reached         WNS         TNS          hold    overfl
 `views-1`_         hand-off views        +24.6       0            +11.5   --        --    same layout, views read back, PASS
 `final-7`_         GDS, hold repair      +11.1       0            +9.7    751       0     11,231.8 um2, 60.2%
 `final-8`_         GDS, height store     +17.0       0            +10.1   74        0     11,178.7 um2, 60.0%
+`final-9`_         GDS, proofs' RTL      +13.6       0            +9.6    69        0     11,088.6 um2, 59.7%
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -49,31 +50,31 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _views-1: views-1.rst
 .. _final-7: final-7.rst
 .. _final-8: final-8.rst
+.. _final-9: final-9.rst
 
 Stage times
 -----------
 
-Times of the last run (final-6), on 8 cores of the 15-core machine. The
-layout steps run the stock flow on the router named in ``tools/``. The
-floorplan check was not timed again in that run. The hand-off views with
-their check took 9 to 10 minutes on 2 cores in views-1.
+Times of run final-9, on 8 cores of the 15-core machine. The layout steps
+run the stock flow on the router named in ``tools/``. The floorplan check
+was not timed. The hand-off views with their check took 9 to 10 minutes on
+2 cores in views-1, and the whole sign-off run 48 minutes in signoff-3.
 
 =======================  ===========
 stage                    time
 =======================  ===========
-synthesis                106 s
-floorplan                25 s
-placement and repair     77 s
-placed timing report     6 s
-clock tree and repair    142 s
-routing                  69 s
-ECO                      66 s
-final report and GDS     44 s
-final timing report      30 s
-whole sign-off run       48 min
+synthesis                95 s
+floorplan                20 s
+placement and repair     64 s
+placed timing report     5 s
+clock tree and repair    95 s
+routing                  43 s
+ECO                      44 s
+final report and GDS     34 s
+final timing report      28 s
 =======================  ===========
 
-The last run places 78,079 cells (without fill and taps) and six SRAMs,
-and its layout passed the whole sign-off runs signoff-3 and signoff-4. The SRAMs have a
-typical view only, so every figure that rests on their timing is an
-estimate.
+Run final-9 places 74,308 cells (without fill and taps) and six SRAMs. The
+last layout that passed a whole sign-off run is that of final-6 (signoff-3
+and signoff-4). The SRAMs have a typical view only, so every figure that
+rests on their timing is an estimate.

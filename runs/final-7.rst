@@ -1,7 +1,7 @@
 final-7: hold buffers, the ring clock in shift and the margin
 ==============================================================
 
-This run built the layout of commit bd8cdf3 (``make final FLOW_CPUS=7-11``
+This run built the layout of commit cd4798b (``make final FLOW_CPUS=7-11``
 with 8 threads) on the floorplan of `final-6`_. It changes only how hold is
 repaired. final-6 added 5,105 hold buffers: 2,465 after the clock tree,
 1,369 after global routing and 1,271 in the ECO.

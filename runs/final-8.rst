@@ -136,6 +136,22 @@ new floorplan left in setup's FP16 multiply-add at (39.2, 95.6) um, 220 um
 from its pin at (178.1, 0) um, and repair may not touch it. The stitcher
 now puts the buffer at the pin (`final-9`_).
 
+``signoff run --only power,ir -j 4`` on this layout::
+
+    PASS  power        4 of 4 items passed, 732 s
+    FAIL  ir           0 of 2 items passed, 1053 s
+            fail drop/VDD: 4.3549 % (at most 3), 27.4 mV at u_height_store.u_buf1_bank0.u_macro (49.994, 77.76)
+            fail drop/VSS: 4.4013 % (at most 3), 27.7 mV at u_height_store.u_buf1_bank0.u_macro (49.994, 77.376)
+    figures: power_mw=58.412
+
+The drop at the height store doubled from the 2.04% of final-6: with one
+stack a stripe each SRAM draws its current through a third of the stacks,
+and every stack has a single cut between M5 and M6. The SRAMs of the
+boundary store read 10.3 and 12.6 mV, the standard cells at most 7.4 mV.
+The flow's own analysis, which feeds the grid over every M9 strap and
+gives the SRAMs no power of their own, read 1.86% and 1.83% and missed it.
+`final-9`_ joins every stripe under every strap again.
+
 Open
 ----
 
