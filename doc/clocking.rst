@@ -90,10 +90,10 @@ In shift the two clocks come from the tester in phase, so the paths between
 them are timed as synchronous paths at 10 ns. Their hold checks need the
 two trees to reach their registers together. The ``ring_clk`` tree alone
 is about 200 ps shorter than the ``clk`` tree, so the layout delays
-``ring_clk`` at its pin by ten buffers until the mean arrivals agree
-(Floorplan, section Clock tree). In run final-8 the ring registers are
-clocked 288.5 to 311.5 ps after their pin and the core registers 277.8 to
-311.4 ps after theirs. Chain 1 starts in the ring
+``ring_clk`` at its pin by a chain of buffers until the mean arrivals agree
+(Floorplan, section Clock tree). In run final-9 eleven buffers clock the
+ring registers 309.7 to 334.2 ps after their pin, and the core registers
+are clocked 297.0 to 326.3 ps after theirs. Chain 1 starts in the ring
 domain and passes into the core domain through a lockup latch. Every chain
 ends in the core domain, so every ``scan_out`` bit is timed against ``clk``,
 and ``scan_in[1]`` against ``ring_clk``.

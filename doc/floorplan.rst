@@ -44,7 +44,7 @@ lane (37,667 to 39,719), because its result moves with small changes of
 its input. On the old outline that netlist reached 53.6%.
 
 Scan flops, taps, repair and hold buffers and the clock tree bring the
-routed design to 60.9%.
+routed design to 59.7% (run final-9).
 
 Bands
 -----
@@ -88,19 +88,19 @@ their connections to the pins and the macros. ``make check-floorplan``
 measures where each unit lies. Gates are given the unit of the registers
 they feed, and the check fails a unit whose centroid lies outside its band
 or that has less than 75% of its cell area in it. On the routed design of
-run final-8 (``make check-routed``):
+run final-9 (``make check-routed``):
 
 ===================  ======  ==========  ==================  =============  =======  ==============
 unit                 cells   area (um2)  90% box (um)        centroid (um)  in band  west / east of
                                                                                      height store
 ===================  ======  ==========  ==================  =============  =======  ==============
-``u_setup``          15,551  2,952.2     11-130, 9-112       85.4, 59.0     83%      15% / 83%
-``u_decoder``        6,549   1,082.2     5-34, 12-71         19.2, 40.3     100%     100% / 0%
-``u_height_store``   294     1,477.2     50, 30-102          49.7, 65.9     98%      2% / 0%
-``u_walker``         2,320   354.0       37-198, 26-48       158.8, 35.0    --       11% / 89%
-``u_lane``           43,299  5,644.3     24-159, 12-125      102.3, 73.8    82%      11% / 85%
-``u_assembler``      5,900   3,680.8     164-201, 17-88      177.8, 79.0    100%     0% / 100%
-``u_ring``           606     100.5       34-52, 3-17         40.3, 8.0      100%     66% / 1%
+``u_setup``          15,329  2,936.4     11-133, 6-112       87.5, 58.9     90%      7% / 90%
+``u_decoder``        6,694   1,093.6     4-35, 13-67         19.9, 39.1     100%     100% / 0%
+``u_height_store``   314     1,478.5     50, 30-102          49.7, 65.7     98%      2% / 0%
+``u_walker``         2,278   351.4       46-191, 13-39       159.6, 24.1    --       2% / 93%
+``u_lane``           42,179  5,557.6     19-158, 23-125      100.1, 75.8    78%      16% / 81%
+``u_assembler``      6,117   3,699.3     164-200, 15-91      177.6, 78.4    100%     0% / 100%
+``u_ring``           614     101.6       33-50, 3-15         40.7, 7.7      100%     61% / 0%
 ===================  ======  ==========  ==================  =============  =======  ==============
 
 Coordinates are die coordinates. The part of the lane west of the column
@@ -109,8 +109,8 @@ of the direction interpolators. Setup's scale and bias registers and its
 FP16 multiply-add, which feed that stage, lie west of the column too.
 
 The picture in ``doc/layout.png``, which ``make picture`` draws from the
-final DEF, shows every cell in the colour of its unit, with a legend, and
-the macros, the pins and the wires on M6 and M7.
+final DEF (here that of run final-9), shows every cell in the colour of its
+unit, with a legend, and the macros, the pins and the wires on M6 and M7.
 
 Until run final-7 the column stood at 34% with its pins facing east, and
 the bands put setup west of it. The placer split setup and the lane around
@@ -263,27 +263,26 @@ from the tester on the same edge, so every path from a ring register to a
 core register then needed about 190 ps of hold buffers. After the tree is
 built, ``flow/clock_balance.tcl`` puts ``BUFx2`` cells in LVT at the
 ``ring_clk`` pin, one at a time, until the mean arrival at the ring
-registers reaches that at the core registers. Ten are needed, 18.6 ps
-each. The ``func`` constraints cut every path between the two clocks, so
+registers reaches that at the core registers. Eleven are needed in run
+final-9, 18.6 ps each. The ``func`` constraints cut every path between the two clocks, so
 the delay changes nothing there, and the ring's port budgets count from
 its own mean arrival.
 
-The routed trees of run final-8, timed at SS with the flow's extraction by
-``make clock-check``:
+The routed trees of run final-9, timed at SS with the sign-off extraction
+by ``make clock-check``:
 
 ===========================  ==================  ===========
 figure                       measured            limit
 ===========================  ==================  ===========
-``clk`` register latency     277.8 to 311.4 ps
-``clk`` register skew        33.6 ps             80 ps
-SRAM clock pins              286.5 to 311.6 ps
-insertion delay              311.6 ps            350 ps
-``ring_clk`` latency         288.5 to 311.5 ps
+``clk`` register latency     297.0 to 326.3 ps
+``clk`` register skew        29.3 ps             80 ps
+SRAM clock pins              321.7 to 335.2 ps
+insertion delay              335.2 ps            350 ps
+``ring_clk`` latency         309.7 to 334.2 ps
 ===========================  ==================  ===========
 
-With the height store at 23.5% of the width its clock pins are nearer the
-``clk`` pin, and the insertion delay fell from 335.0 ps (run final-7) to
-311.6 ps. The latest pin is now that of the boundary store.
+The latest pins are those of the height store, 25.2 ps after the register
+mean.
 
 Repair after the tree
 ---------------------
@@ -302,17 +301,17 @@ own estimates, and the ECO in both modes on the extracted wires.
 Before the repairs after the tree and in the ECO, the flow writes a table
 of the ends under the hold margin by scene, launch and capture clock, unit
 and pin kind (``reports/hold_cts.rpt``, ``reports/hold_eco.rpt``). In run
-final-8 the largest groups after the tree were these (FF, slacks in ps, the
+final-9 the largest groups after the tree were these (FF, slacks in ps, the
 deficit summed over the ends):
 
 ================================  ===========  =====  =====  =======
 from, to                          pin          ends   worst  deficit
 ================================  ===========  =====  =====  =======
-setup, setup                      scan input   1,039  -10.0  4,329
-inputs, decoder                   data         991    -8.3   8,995
-inputs, setup                     data         220    -32.8  3,174
-setup, lane                       scan input   93     -6.1   447
-lane, assembler                   SRAM input   70     -5.4   496
+inputs, decoder                   data         1,019  -16.7  16,832
+setup, setup                      scan input   884    -5.7   3,099
+inputs, setup                     data         130    -26.7  2,249
+assembler, assembler              SRAM input   129    -3.5   755
+setup, lane                       scan input   111    -3.1   516
 ================================  ===========  =====  =====  =======
 
 Each ``cb_data`` bit feeds the eight beat registers of the decoder and
@@ -326,15 +325,15 @@ is set to mend only the ends that miss it (``tools/``): on the routed design
 of run final-6 that reached the margin with 26 buffers where padding added
 1,271.
 
-==========================  ==========  ==========  ==========
-hold buffers                final-6     final-7     final-8
-==========================  ==========  ==========  ==========
-after the clock tree        2,465       2,084       2,276
-after global routing        1,369       418         569
-in the ECO                  1,271       224         128
-total                       5,105       2,726       2,973
-area                        406.4 um2   208.4 um2   230.5 um2
-==========================  ==========  ==========  ==========
+==========================  ==========  ==========  ==========  ==========
+hold buffers                final-6     final-7     final-8     final-9
+==========================  ==========  ==========  ==========  ==========
+after the clock tree        2,465       2,084       2,276       2,282
+after global routing        1,369       418         569         727
+in the ECO                  1,271       224         128         244
+total                       5,105       2,726       2,973       3,253
+area                        406.4 um2   208.4 um2   230.5 um2   249.8 um2
+==========================  ==========  ==========  ==========  ==========
 
 The hold margin covers the difference between the flow's timing and
 sign-off's. ``signoff run --only slack`` on the layout of final-6 gave
@@ -394,10 +393,10 @@ way it writes the final DEF, netlist and GDS (``build/dmt/final.*``), which
 sign-off reads. ``make final`` runs it and then the final timing report,
 and ``make signoff`` runs both.
 
-In run final-8 the routed design met hold in both modes by 4.6 ps, with
-139 ends under the margin, and broke no slew or capacitance limit. The ECO
-added 128 hold buffers, which brought every end to the 10 ps margin, and
-the router left no marker.
+In run final-9 the routed design missed hold at 2 ends, by up to 6.9 ps,
+had 297 ends under the margin and broke no slew or capacitance limit. The
+ECO added 244 hold buffers, which brought every end to the margin (9.6 ps
+at the worst), and the router left no marker.
 
 Hand-off views
 --------------
