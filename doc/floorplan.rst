@@ -264,9 +264,9 @@ core register then needed about 190 ps of hold buffers. After the tree is
 built, ``flow/clock_balance.tcl`` puts ``BUFx2`` cells in LVT at the
 ``ring_clk`` pin, one at a time, until the mean arrival at the ring
 registers reaches that at the core registers. Eleven are needed in run
-final-9, 18.6 ps each. The ``func`` constraints cut every path between the two clocks, so
-the delay changes nothing there, and the ring's port budgets count from
-its own mean arrival.
+final-9, 18.6 ps each. The ``func`` constraints cut every path between the
+two clocks, so the delay changes nothing there, and the ring's port
+budgets count from its own mean arrival.
 
 The routed trees of run final-9, timed at SS with the sign-off extraction
 by ``make clock-check``:
@@ -343,7 +343,8 @@ within 20 ps of hold in the flow, sign-off read 4.0 ps less to 6.7 ps more.
 The largest shortfall, 8.2 ps, is at a write data input of the height
 store. The margin of 10 ps covers it with 1.8 ps to spare for the changes
 from one layout to the next, on top of the 8 ps of hold uncertainty that
-both count.
+both count. In run final-9 the flow left hold at +9.6 ps and sign-off read
++7.6 ps.
 
 Both modes hold ``scan_en`` by case analysis, and the timer gives a net
 that case analysis holds no slew at all. Repair therefore never saw the
