@@ -41,7 +41,7 @@ signoff:
 	$(MAKE) final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for check in check-routed gated-reset levels four-state scan-shift slvt clock-check; do \
+	for check in check-routed fanout-routed gated-reset levels four-state scan-shift slvt clock-check proofs; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
