@@ -27,8 +27,17 @@ module dmt_tb;
   real period_ns = 0.943;
   logic clk = 0;
   logic ring_clk = 0;
-  logic rst_n = 0;
-  logic ring_rst_n = 0;
+  logic rst_n = 1;
+  logic ring_rst_n = 1;
+
+  // Drop both reset pins just after time zero. The asynchronous assert of the
+  // reset synchronizers acts only on an edge, and a pin that is low from time
+  // zero leaves them at their start state until the second clock edge.
+  initial begin
+    #0.1;
+    rst_n = 0;
+    ring_rst_n = 0;
+  end
 
   initial begin
     int high_ps;
@@ -729,6 +738,7 @@ module dmt_tb;
   endtask
 
   task automatic initial_reset();
+    #0.2;
     rst_n = 0;
     ring_rst_n = 0;
     core_reset_begin = cycle + 4;
