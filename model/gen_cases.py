@@ -652,6 +652,35 @@ def seed_flip_lowers(w, bit):
     return reciprocal_from_seed(w, seed ^ 1 << (15 + bit)) < reciprocal_from_seed(w, seed)
 
 
+def displacement_ties():
+    """Bias and FP16 directions whose displacement of two positions is an exact tie.
+
+    With scale 0 the mapped height is the bias g, and a base corner is
+    displaced by fma(g, d, p) with its own d and p. Each p has only bit 9 of
+    its fraction set and lies 18 or 19 places below the product, so that bit 9
+    reaches the lowest places of the adder's frame and the sum is an exact
+    tie between two FP32 values. Only the place of that bit decides the
+    rounding.
+    """
+    ties = {}
+    for fraction in range(1, 4096):
+        g = 127 << 23 | fraction
+        ties = {}
+        for below in (18, 19):
+            p = (127 - below) << 23 | 1 << 9
+            for mantissa in range(1024):
+                d = 15 << 10 | mantissa
+                total = (1024 + mantissa) * ((1 << 23) | fraction) + (1 << (33 - below)) + (1 << (19 - below))
+                if total >= 1 << 34 or total % 1024 != 512:
+                    continue
+                if model.fma_bits(model.FP32, g, model.widen(d), p) != model.fma_bits(model.FP32, g, model.widen(d), p | 1):
+                    ties[below] = (d, p)
+                    break
+        if len(ties) == 2:
+            return g, ties[18], ties[19]
+    raise RuntimeError("no displacement tie found")
+
+
 def special():
     cases = CaseSet("special", 106, equal_positions=True)
     rng = cases.rng
@@ -755,6 +784,21 @@ def special():
             ids.append(v(0, 0, position=(coordinates[0], coordinates[1], f32(0.25), w)))
         cases.triangle(ids, 1, expect=(1, (1, 1, 1)),
                        note="seeds %d bit %d and %d bit %d" % (slots[n] + slots[n + 1]))
+    # Exact rounding ties in the displacement of x and y at two corners
+    bias, (d18, p18), (d19, p19) = displacement_ties()
+    ids = [v(0, 0, position=(p18, p19, f32(0.5), f32(1.0)), direction=(d18, d19, f16(0.25), f16(0.125))),
+           v(0, 0, position=(p19, p18, f32(0.25), f32(1.0)), direction=(d19, d18, f16(-0.5), f16(0.125))),
+           v(0, 0, position=(f32(0.3), f32(0.4), f32(0.5), f32(1.0)))]
+    cases.triangle(ids, 2, scale=0, bias=bias, note="displacement ties")
+
+    # Directions of vertices 0 and 2 one step of 2^-5 or 2^-6 apart, so that
+    # in the second direction multiply-add of a vertex next to edge 0 the
+    # addend lies 2^9 or 2^10 above the product, and its leading bit four or
+    # five places below the top of the adder's frame
+    near = (f16(1.0), f16(-1.0), f16(1.0), f16(0.5))
+    apart = (f16(1.0 + 2.0 ** -5), f16(-1.0 - 2.0 ** -5), f16(1.0 + 2.0 ** -5), f16(0.5 + 2.0 ** -6))
+    ids = [v(-0.5, -0.4, direction=near), v(0.5, -0.4, direction=near), v(0.0, 0.5, direction=apart)]
+    cases.triangle(ids, 5, expect=(5, (5, 5, 5)), note="close directions, M 5")
     cases.expected_status = 0
     return cases
 
