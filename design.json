@@ -62,6 +62,7 @@
       "tests/tb_pkg.sv",
       "tests/tb_prim_setup.sv",
       "tests/tb_ring_agent.sv",
+      "tests/tb_memory_check.sv",
       "tests/dmt_tb.sv"
     ],
     "inc": [],
