@@ -22,7 +22,7 @@ define run_check
   esac
 endef
 
-.PHONY: four-state scan-shift slvt clock-check levels
+.PHONY: four-state scan-shift slvt clock-check levels random-start
 
 # four-state simulation of the RTL from reset, with a few base triangles
 FOUR_STATE_SET       ?= mixed
@@ -40,6 +40,19 @@ four-state:
 # levels, checked bit for bit against the model; too long for the sign-off bench's time budget
 levels:
 	tools/run_bench_sim.sh levels
+
+# the mixed set with the design in two states from random start values, one
+# seed a run, so that no assertion or check judges a cycle before the reset
+RANDOM_START_SET   ?= mixed
+RANDOM_START_SEEDS ?= 1 2 3
+random-start:
+	@for seed in $(RANDOM_START_SEEDS); do \
+	  echo "random-start: $(RANDOM_START_SET) from start state $$seed"; \
+	  BENCH_SIM_BUILD=$(CHECKS_BUILD)/random_start/$$seed \
+	  BENCH_SIM_OPTIONS="--two-state=random:$$seed --two-state-module dmt" \
+	  tools/run_bench_sim.sh $(RANDOM_START_SET) || { echo "random-start: FAILED"; exit 1; }; \
+	done; \
+	echo "random-start: passed"
 
 # scan shift through every chain of the stitched netlist, cells modelled from Liberty
 SCAN_NETLIST ?= $(firstword $(wildcard build/dmt/final.v build/dmt/place.v))

@@ -2,7 +2,7 @@
 # Testbench runs in Poppy
 
 cd "$(dirname "$0")/.." || exit 1
-build=build/bench/poppy
+build=${BENCH_SIM_BUILD:-build/bench/poppy}
 mkdir -p "$build"
 
 # Read sources and runs from design.json, or fall back to the folders
@@ -20,7 +20,8 @@ for entry in bench["plusargs"]:
 EOF
 else
   {
-    for path in rtl/*.v tests/models/*.v tests/tb_pkg.sv tests/tb_prim_setup.sv tests/tb_ring_agent.sv tests/dmt_tb.sv; do
+    for path in rtl/*.v tests/models/*.v tests/tb_pkg.sv tests/tb_prim_setup.sv tests/tb_ring_agent.sv \
+        tests/tb_memory_check.sv tests/dmt_tb.sv; do
       echo "file $path"
     done
     for entry in workload mixed stitch errors stress "stress +seed=2" core_reset ring_reset ring_traffic reset_races special \
@@ -30,6 +31,18 @@ else
   } > "$build/sources.txt"
 fi
 sed -n 's/^file //p' "$build/sources.txt" > "$build/files.f"
+
+# Put copies in place of named sources (BENCH_SIM_SWAP="rtl/a.v=build/copy/a.v ...")
+for swap in ${BENCH_SIM_SWAP:-}; do
+  original=${swap%%=*}
+  copy=${swap#*=}
+  if ! grep -qx "$original" "$build/files.f" || [ ! -f "$copy" ]; then
+    echo "cannot put $copy in place of $original"
+    exit 1
+  fi
+  sed -i "s#^$original\$#$copy#" "$build/files.f"
+  echo "$original replaced by $copy"
+done
 sed -n 's/^inc /-I /p' "$build/sources.txt" >> "$build/files.f"
 
 if [ $# -gt 0 ]; then
@@ -53,7 +66,7 @@ while IFS= read -r entry; do
   begin=$(date +%s)
   # shellcheck disable=SC2086
   timeout 1800 poppy sim -f "$build/files.f" --top dmt_tb --timescale 1ns/1ps --threads 4 \
-    --cache "$build/cache" $entry +period_ns=0.943 > "$log" 2>&1 < /dev/null
+    --cache "$build/cache" ${BENCH_SIM_OPTIONS:-} $entry +period_ns=0.943 > "$log" 2>&1 < /dev/null
   status=$?
   grep '^FIGURE' "$log"
   last=$(grep -v '^- ' "$log" | tail -1)
