@@ -19,11 +19,13 @@ coverage:
 model:
 	python3 model/test_model.py
 
-# what every landing runs: the bench, the levels set, the flow through global
-# placement, the reset reach, equivalence of the placed netlist, the early
-# constraint checks and the floorplan check
+# what every landing runs: the bench, the levels set, the mixed set from random
+# start states, the flow through global placement, the reset reach,
+# equivalence of the placed netlist, the early constraint checks and the
+# floorplan check
 ci: bench coverage model
 	$(MAKE) levels
+	$(MAKE) random-start
 	$(MAKE) place
 	$(MAKE) gated-reset
 	$(MAKE) eqcheck
