@@ -62,7 +62,6 @@
       "tests/tb_pkg.sv",
       "tests/tb_prim_setup.sv",
       "tests/tb_ring_agent.sv",
-      "tests/tb_memory_check.sv",
       "tests/dmt_tb.sv"
     ],
     "inc": [],

@@ -17,8 +17,7 @@ module dmt_tb;
   localparam int LANE_LATENCY = 11;
   localparam longint STALL_CYCLES = 4000;
   localparam int SETTLE_RING_CYCLES = 12;
-  localparam int IDLE_SETTLE_CYCLES = 32;
-  localparam int IDLE_CHECK_CYCLES = 64;
+  localparam int IDLE_CYCLES = 64;
 
   localparam int MAX_BEATS = 3072;
   localparam int MAX_BLOCK_BEATS = 8192;
@@ -519,13 +518,10 @@ module dmt_tb;
   task automatic finish_run();
     repeat (4) @(posedge clk);
 
-    // hold the drained block to its height-store enables
-    if (primitive_setup.open_triangles == 0 && bt_queue.size() == 0 && cb_queue.size() == 0) begin
-      wait_cycles(IDLE_SETTLE_CYCLES);
-      memories_idle = 1;
-      wait_cycles(IDLE_CHECK_CYCLES);
-      memories_idle = 0;
-    end
+    // Leave the drained block idle for a while, so that the height-store
+    // models see an enable that stays high without a use
+    if (primitive_setup.open_triangles == 0 && bt_queue.size() == 0 && cb_queue.size() == 0)
+      wait_cycles(IDLE_CYCLES);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -24,9 +24,6 @@ package tb_pkg;
 
   int unsigned next_message = 1;
 
-  // set while the block holds no base triangle and no block
-  bit memories_idle = 0;
-
   function automatic void fail(string message);
     errors++;
     if (errors <= REPORT_LIMIT)

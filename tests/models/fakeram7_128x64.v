@@ -22,4 +22,24 @@ module fakeram7_128x64 (
     end
   end
 
+  // Fail a run in which a bank is read at one address in REPEAT_LIMIT
+  // cycles in a row. The lane and the decoder never read one word that
+  // often, but an enable held high in an idle bank does, and changes no
+  // output.
+  localparam integer REPEAT_LIMIT = 32;
+  reg [6:0] last_address;
+  integer repeats = 0;
+
+  always @(posedge clk) begin
+    if (!ce_in || we_in)
+      repeats = 0;
+    else if (addr_in == last_address)
+      repeats = repeats + 1;
+    else
+      repeats = 1;
+    if (repeats == REPEAT_LIMIT)
+      $error("%m: read at address %0d in %0d cycles in a row", addr_in, REPEAT_LIMIT);
+    last_address = addr_in;
+  end
+
 endmodule
