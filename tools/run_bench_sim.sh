@@ -20,8 +20,7 @@ for entry in bench["plusargs"]:
 EOF
 else
   {
-    for path in rtl/*.v tests/models/*.v tests/tb_pkg.sv tests/tb_prim_setup.sv tests/tb_ring_agent.sv \
-        tests/tb_memory_check.sv tests/dmt_tb.sv; do
+    for path in rtl/*.v tests/models/*.v tests/tb_pkg.sv tests/tb_prim_setup.sv tests/tb_ring_agent.sv tests/dmt_tb.sv; do
       echo "file $path"
     done
     for entry in workload mixed stitch errors stress "stress +seed=2" core_reset ring_reset ring_traffic reset_races special \
