@@ -441,6 +441,15 @@ The core side asks for the value after its own reset, and ``bt_ready`` stays
 low until that first copy has arrived. A base triangle uses the copy that the
 core holds when its beat 2 is accepted, for all three of its edges.
 
+The core captures a value only from a request that it has seen rise after
+its own reset. A request that is already high when the core's reset ends is
+acknowledged without a capture, and the value comes with the next request.
+After a core reset whose pin is low for at most three ``clk`` cycles, with no
+``TARGET`` write and no ring reset in the 40 ``ring_clk`` cycles before it,
+no request is high when the reset ends, so the core takes ``TARGET`` in one
+transfer and ``bt_ready`` rises within 20 ``clk`` cycles of the cycle in
+which ``rst_n`` rises.
+
 Status bit 3 shows whether the core holds the value of ``TARGET``. It is 1
 from a write to ``TARGET`` until the core has captured the value written,
 from a ring reset until the core has captured the default, and from a core

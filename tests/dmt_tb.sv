@@ -18,6 +18,8 @@ module dmt_tb;
   localparam longint STALL_CYCLES = 4000;
   localparam int SETTLE_RING_CYCLES = 12;
   localparam int IDLE_CYCLES = 64;
+  localparam int SHORT_RESET_CYCLES = 4;
+  localparam int FETCH_CYCLES = 20;
 
   localparam int MAX_BEATS = 3072;
   localparam int MAX_BLOCK_BEATS = 8192;
@@ -170,6 +172,8 @@ module dmt_tb;
   longint cb_beat_limit = -1;
   longint core_reset_begin = 2;
   longint core_reset_end = 64'sh7FFF_FFFF_FFFF_FFFF;
+  longint fetch_deadline = -1;
+  int fetch_longest = -1;
   Random stream_random = new(1, 5);
 
   function automatic bit core_held(longint at);
@@ -211,6 +215,20 @@ module dmt_tb;
     end
     if (bt_taken && bt_accepted == 1)
       progress($sformatf("first bt beat after the core reset accepted in cycle %0d", now));
+
+    // after a short core reset with no TARGET transfer open, one transfer brings bt_ready
+    if (fetch_deadline >= 0 && !core_held(now) && rst_n) begin
+      if (bt_ready === 1'b1) begin
+        progress($sformatf("bt_ready high %0d cycles after the short core reset", now - core_reset_end));
+        if (int'(now - core_reset_end) > fetch_longest)
+          fetch_longest = int'(now - core_reset_end);
+        fetch_deadline = -1;
+      end else if (now >= fetch_deadline) begin
+        fail($sformatf("bt_ready still low %0d cycles after a core reset of %0d cycles with no TARGET transfer open",
+                       now - core_reset_end, core_reset_end - core_reset_begin));
+        fetch_deadline = -1;
+      end
+    end
     if (cb_taken && cb_accepted == 1)
       progress($sformatf("first cb beat after the core reset accepted in cycle %0d", now));
 
@@ -713,6 +731,10 @@ module dmt_tb;
     #(period_ns / 4.0);
     rst_n = 1;
     core_reset_end = cycle;
+    fetch_deadline = -1;
+    if (core_reset_end - core_reset_begin <= SHORT_RESET_CYCLES && ring_cycle > pending_write_end
+        && ring_cycle > pending_ring_reset_end && ring_rst_n)
+      fetch_deadline = core_reset_end + FETCH_CYCLES;
     stream_start = offer_at_once ? 0 : cycle + 1;
     status_grace_end = cycle + 64;
     primitive_setup.last_activity = cycle;
@@ -1159,6 +1181,33 @@ module dmt_tb;
     end
     pass = send_set(mixed);
     wait_done("mixed");
+    check_pass(pass);
+    check_status();
+  endtask
+
+  // Core resets too short for the ring side to offer TARGET before they end, at several phases of
+  // ring_clk. With no transfer open, the core must fetch TARGET in one transfer.
+  task automatic run_short_resets();
+    int lengths[3] = '{1, 2, 3};
+    CaseSet mixed;
+    Pass pass;
+    mixed = need_set("mixed");
+    wait_ring_cycles(TARGET_PENDING_RING_CYCLES + 1);
+    for (int phase = 0; phase < 4; phase++) begin
+      foreach (lengths[n]) begin
+        core_reset_assert();
+        wait_cycles(lengths[n]);
+        core_reset_release(1);
+        wait_cycles(FETCH_CYCLES + 13 + 7 * phase + 3 * n);
+        if (fetch_deadline >= 0)
+          fail("a short core reset left the fetch of TARGET unjudged");
+      end
+    end
+    progress($sformatf("short core resets: bt_ready high at most %0d cycles after the reset", fetch_longest));
+    if (fetch_longest < 0)
+      fail("no short core reset was judged");
+    pass = send_set(mixed, 0, 6);
+    wait_done("mixed after short core resets");
     check_pass(pass);
     check_status();
   endtask
@@ -1677,7 +1726,7 @@ module dmt_tb;
   `DMT_RUN("core_reset", run_reset_idle(); run_core_reset();)
   `DMT_RUN("ring_reset", run_ring_reset();)
   `DMT_RUN("ring_traffic", run_ring_traffic(); run_target_status();)
-  `DMT_RUN("reset_races", run_reset_races();)
+  `DMT_RUN("reset_races", run_reset_races(); run_short_resets();)
   `DMT_RUN("special", run_special();)
   `DMT_RUN("credits", run_starve(); run_credit_delay();)
 
