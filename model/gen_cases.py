@@ -784,21 +784,6 @@ def special():
             ids.append(v(0, 0, position=(coordinates[0], coordinates[1], f32(0.25), w)))
         cases.triangle(ids, 1, expect=(1, (1, 1, 1)),
                        note="seeds %d bit %d and %d bit %d" % (slots[n] + slots[n + 1]))
-    # Exact rounding ties in the displacement of x and y at two corners
-    bias, (d18, p18), (d19, p19) = displacement_ties()
-    ids = [v(0, 0, position=(p18, p19, f32(0.5), f32(1.0)), direction=(d18, d19, f16(0.25), f16(0.125))),
-           v(0, 0, position=(p19, p18, f32(0.25), f32(1.0)), direction=(d19, d18, f16(-0.5), f16(0.125))),
-           v(0, 0, position=(f32(0.3), f32(0.4), f32(0.5), f32(1.0)))]
-    cases.triangle(ids, 2, scale=0, bias=bias, note="displacement ties")
-
-    # Directions of vertices 0 and 2 one step of 2^-5 or 2^-6 apart, so that
-    # in the second direction multiply-add of a vertex next to edge 0 the
-    # addend lies 2^9 or 2^10 above the product, and its leading bit four or
-    # five places below the top of the adder's frame
-    near = (f16(1.0), f16(-1.0), f16(1.0), f16(0.5))
-    apart = (f16(1.0 + 2.0 ** -5), f16(-1.0 - 2.0 ** -5), f16(1.0 + 2.0 ** -5), f16(0.5 + 2.0 ** -6))
-    ids = [v(-0.5, -0.4, direction=near), v(0.5, -0.4, direction=near), v(0.0, 0.5, direction=apart)]
-    cases.triangle(ids, 5, expect=(5, (5, 5, 5)), note="close directions, M 5")
     cases.expected_status = 0
     return cases
 
@@ -833,8 +818,69 @@ def target_nan():
     return target_set("target_nan", 110, 0x7FC00000, (0, (0, (0, 0, 0))))
 
 
+def height_cancellations(remainders):
+    """Scale and bias that map one corner height to an exact small remainder.
+
+    The product of the height h / 2^11 and the scale has up to 35 significant
+    bits. The bias is minus that product rounded down to 24 bits, so the sum
+    is the remainder r alone, in units of the product's last place, and its
+    leading bit lies near the foot of the adder's frame.
+    """
+    found = []
+    for remainder in remainders:
+        for fraction in range(1, 1 << 16):
+            scale = 127 << 23 | fraction * 2654435761 % (1 << 23)
+            height = 1025 + 2 * (fraction * 40503 % 511)
+            product = height * (1 << 23 | scale & 0x7FFFFF)
+            low = product.bit_length() - 24
+            if product % (1 << low) != remainder:
+                continue
+            bias = f32(-(product - remainder) * 2.0 ** -34)
+            mapped = model.fma(model.FP32, model.dyadic(height, 11), model.decode(model.FP32, scale),
+                               model.decode(model.FP32, bias))
+            if mapped == f32(remainder * 2.0 ** -34):
+                found.append((scale, bias, height))
+                break
+        else:
+            raise RuntimeError("no scale for a remainder of %d" % remainder)
+    return found
+
+
+def exact():
+    """Exact cases of the multiply-adds: rounding ties, close directions, cancelled heights."""
+    cases = CaseSet("exact", 111)
+    v = cases.vertex
+
+    # Exact rounding ties in the displacement of x and y at two corners
+    bias, (d18, p18), (d19, p19) = displacement_ties()
+    ids = [v(0, 0, position=(p18, p19, f32(0.5), f32(1.0)), direction=(d18, d19, f16(0.25), f16(0.125))),
+           v(0, 0, position=(p19, p18, f32(0.25), f32(1.0)), direction=(d19, d18, f16(-0.5), f16(0.125))),
+           v(0, 0, position=(f32(0.3), f32(0.4), f32(0.5), f32(1.0)))]
+    cases.triangle(ids, 2, scale=0, bias=bias, note="displacement ties")
+
+    # Directions of vertices 0 and 2 one step of 2^-5 or 2^-6 apart, so that
+    # in the second direction multiply-add of a vertex next to edge 0 the
+    # addend lies 2^9 or 2^10 above the product, and its leading bit four or
+    # five places below the top of the adder's frame
+    near = (f16(1.0), f16(-1.0), f16(1.0), f16(0.5))
+    apart = (f16(1.0 + 2.0 ** -5), f16(-1.0 - 2.0 ** -5), f16(1.0 + 2.0 ** -5), f16(0.5 + 2.0 ** -6))
+    ids = [v(-0.5, -0.4, direction=near), v(0.5, -0.4, direction=near), v(0.0, 0.5, direction=apart)]
+    cases.triangle(ids, 5, expect=(5, (5, 5, 5)), note="close directions, M 5")
+
+    # Corner heights whose mapping cancels to a remainder of 10 to 56 units of
+    # the product's last place, displaced along x from x = 0 so that the
+    # mapped height itself reaches the port
+    for scale, bias, height in height_cancellations((10, 20, 28, 40, 56)):
+        ids = [v(0, 0, position=(0, f32(0.1 * k), f32(0.5), f32(1.0)),
+                 direction=(f16(1.0), 0, 0, 0), height=height) for k in range(3)]
+        cases.triangle(ids, 0, caps=(0, 0, 0), expect=(0, (0, 0, 0)), scale=scale, bias=bias,
+                       note="mapped height cancels")
+    cases.expected_status = 0
+    return cases
+
+
 SETS = [workload, mixed, stitch, errors, alt, special, target_flushed, target_negative, target_infinite,
-        target_nan, levels]
+        target_nan, exact, levels]
 
 
 def corner_rounding_note(cases):

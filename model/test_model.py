@@ -18,7 +18,8 @@ from dmt_model import FP16, FP32
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 SET_STATUS = {"workload": 0, "mixed": 4, "stitch": 0, "errors": 7, "alt": 0, "special": 0,
-              "target_flushed": 0, "target_negative": 0, "target_infinite": 0, "target_nan": 0, "levels": 0}
+              "target_flushed": 0, "target_negative": 0, "target_infinite": 0, "target_nan": 0, "exact": 0,
+              "levels": 0}
 
 # Sets in which NaN or infinite results can give two vertices of one micro-triangle the same position
 EQUAL_POSITIONS = {"errors", "special", "target_flushed", "target_negative", "target_infinite", "target_nan"}

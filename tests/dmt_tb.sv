@@ -1214,15 +1214,20 @@ module dmt_tb;
 
   task automatic run_special();
     CaseSet special;
+    CaseSet exact;
     CaseSet limits;
     CaseSet stitch;
     Pass pass;
     string names[4] = '{"target_flushed", "target_negative", "target_infinite", "target_nan"};
     special = need_set("special");
+    exact = need_set("exact");
     drain_all(100);
 
     pass = send_set(special);
     wait_done("special");
+    check_pass(pass);
+    pass = send_set(exact);
+    wait_done("exact");
     check_pass(pass);
 
     // TARGET at the limits of FP32
