@@ -875,6 +875,20 @@ def exact():
                  direction=(f16(1.0), 0, 0, 0), height=height) for k in range(3)]
         cases.triangle(ids, 0, caps=(0, 0, 0), expect=(0, (0, 0, 0)), scale=scale, bias=bias,
                        note="mapped height cancels")
+
+    # At level 3 the vertices (i, 1) take x = fma(1/8, E2, fma(i/8, E1, 1))
+    # with E1 = 0. E2 = (2^m + 1) * 2^-21 makes the sum 1 + 2^(m-24) + 2^-24,
+    # an exact tie with an even last place, so a single stray addend bit below
+    # the round bit rounds x up. The product lies 22 - m places below the
+    # addend, which sweeps the alignment shift. Zero scale and bias leave x
+    # undisplaced.
+    for m in (None, 2, 4, 6, 8, 10, 12):
+        step = 2.0 ** -24 if m is None else (2 ** m + 1) * 2.0 ** -21
+        ids = [v(0, 0, position=(f32(1.0), 0, f32(0.5), f32(1.0)), direction=(f16(0.5), 0, 0, 0)),
+               v(0, 0, position=(f32(1.0), f32(0.6), f32(0.5), f32(1.0)), direction=(f16(0.5), 0, 0, 0)),
+               v(0, 0, position=(f32(1.0 + step * (8 if m is None else 1)), f32(0.1), f32(0.5), f32(1.0)),
+                 direction=(f16(0.5), 0, 0, 0))]
+        cases.triangle(ids, 3, expect=(3, (3, 3, 3)), scale=0, bias=0, note="interpolation tie")
     cases.expected_status = 0
     return cases
 
