@@ -652,6 +652,35 @@ def seed_flip_lowers(w, bit):
     return reciprocal_from_seed(w, seed ^ 1 << (15 + bit)) < reciprocal_from_seed(w, seed)
 
 
+def displacement_ties():
+    """Bias and FP16 directions whose displacement of two positions is an exact tie.
+
+    With scale 0 the mapped height is the bias g, and a base corner is
+    displaced by fma(g, d, p) with its own d and p. Each p has only bit 9 of
+    its fraction set and lies 18 or 19 places below the product, so that bit 9
+    reaches the lowest places of the adder's frame and the sum is an exact
+    tie between two FP32 values. Only the place of that bit decides the
+    rounding.
+    """
+    ties = {}
+    for fraction in range(1, 4096):
+        g = 127 << 23 | fraction
+        ties = {}
+        for below in (18, 19):
+            p = (127 - below) << 23 | 1 << 9
+            for mantissa in range(1024):
+                d = 15 << 10 | mantissa
+                total = (1024 + mantissa) * ((1 << 23) | fraction) + (1 << (33 - below)) + (1 << (19 - below))
+                if total >= 1 << 34 or total % 1024 != 512:
+                    continue
+                if model.fma_bits(model.FP32, g, model.widen(d), p) != model.fma_bits(model.FP32, g, model.widen(d), p | 1):
+                    ties[below] = (d, p)
+                    break
+        if len(ties) == 2:
+            return g, ties[18], ties[19]
+    raise RuntimeError("no displacement tie found")
+
+
 def special():
     cases = CaseSet("special", 106, equal_positions=True)
     rng = cases.rng
@@ -789,8 +818,83 @@ def target_nan():
     return target_set("target_nan", 110, 0x7FC00000, (0, (0, (0, 0, 0))))
 
 
+def height_cancellations(remainders):
+    """Scale and bias that map one corner height to an exact small remainder.
+
+    The product of the height h / 2^11 and the scale has up to 35 significant
+    bits. The bias is minus that product rounded down to 24 bits, so the sum
+    is the remainder r alone, in units of the product's last place, and its
+    leading bit lies near the foot of the adder's frame.
+    """
+    found = []
+    for remainder in remainders:
+        for fraction in range(1, 1 << 16):
+            scale = 127 << 23 | fraction * 2654435761 % (1 << 23)
+            height = 1025 + 2 * (fraction * 40503 % 511)
+            product = height * (1 << 23 | scale & 0x7FFFFF)
+            low = product.bit_length() - 24
+            if product % (1 << low) != remainder:
+                continue
+            bias = f32(-(product - remainder) * 2.0 ** -34)
+            mapped = model.fma(model.FP32, model.dyadic(height, 11), model.decode(model.FP32, scale),
+                               model.decode(model.FP32, bias))
+            if mapped == f32(remainder * 2.0 ** -34):
+                found.append((scale, bias, height))
+                break
+        else:
+            raise RuntimeError("no scale for a remainder of %d" % remainder)
+    return found
+
+
+def exact():
+    """Exact cases of the multiply-adds: rounding ties, close directions, cancelled heights."""
+    cases = CaseSet("exact", 111)
+    v = cases.vertex
+
+    # Exact rounding ties in the displacement of x and y at two corners
+    bias, (d18, p18), (d19, p19) = displacement_ties()
+    ids = [v(0, 0, position=(p18, p19, f32(0.5), f32(1.0)), direction=(d18, d19, f16(0.25), f16(0.125))),
+           v(0, 0, position=(p19, p18, f32(0.25), f32(1.0)), direction=(d19, d18, f16(-0.5), f16(0.125))),
+           v(0, 0, position=(f32(0.3), f32(0.4), f32(0.5), f32(1.0)))]
+    cases.triangle(ids, 2, scale=0, bias=bias, note="displacement ties")
+
+    # Directions of vertices 0 and 2 one step of 2^-5 or 2^-6 apart, so that
+    # in the second direction multiply-add of a vertex next to edge 0 the
+    # addend lies 2^9 or 2^10 above the product, and its leading bit four or
+    # five places below the top of the adder's frame
+    near = (f16(1.0), f16(-1.0), f16(1.0), f16(0.5))
+    apart = (f16(1.0 + 2.0 ** -5), f16(-1.0 - 2.0 ** -5), f16(1.0 + 2.0 ** -5), f16(0.5 + 2.0 ** -6))
+    ids = [v(-0.5, -0.4, direction=near), v(0.5, -0.4, direction=near), v(0.0, 0.5, direction=apart)]
+    cases.triangle(ids, 5, expect=(5, (5, 5, 5)), note="close directions, M 5")
+
+    # Corner heights whose mapping cancels to a remainder of 10 to 56 units of
+    # the product's last place, displaced along x from x = 0 so that the
+    # mapped height itself reaches the port
+    for scale, bias, height in height_cancellations((10, 20, 28, 40, 56)):
+        ids = [v(0, 0, position=(0, f32(0.1 * k), f32(0.5), f32(1.0)),
+                 direction=(f16(1.0), 0, 0, 0), height=height) for k in range(3)]
+        cases.triangle(ids, 0, caps=(0, 0, 0), expect=(0, (0, 0, 0)), scale=scale, bias=bias,
+                       note="mapped height cancels")
+
+    # At level 3 the vertices (i, 1) take x = fma(1/8, E2, fma(i/8, E1, 1))
+    # with E1 = 0. E2 = (2^m + 1) * 2^-21 makes the sum 1 + 2^(m-24) + 2^-24,
+    # an exact tie with an even last place, so a single stray addend bit below
+    # the round bit rounds x up. The product lies 22 - m places below the
+    # addend, which sweeps the alignment shift. Zero scale and bias leave x
+    # undisplaced.
+    for m in (None, 2, 4, 6, 8, 10, 12):
+        step = 2.0 ** -24 if m is None else (2 ** m + 1) * 2.0 ** -21
+        ids = [v(0, 0, position=(f32(1.0), 0, f32(0.5), f32(1.0)), direction=(f16(0.5), 0, 0, 0)),
+               v(0, 0, position=(f32(1.0), f32(0.6), f32(0.5), f32(1.0)), direction=(f16(0.5), 0, 0, 0)),
+               v(0, 0, position=(f32(1.0 + step * (8 if m is None else 1)), f32(0.1), f32(0.5), f32(1.0)),
+                 direction=(f16(0.5), 0, 0, 0))]
+        cases.triangle(ids, 3, expect=(3, (3, 3, 3)), scale=0, bias=0, note="interpolation tie")
+    cases.expected_status = 0
+    return cases
+
+
 SETS = [workload, mixed, stitch, errors, alt, special, target_flushed, target_negative, target_infinite,
-        target_nan, levels]
+        target_nan, exact, levels]
 
 
 def corner_rounding_note(cases):
