@@ -26,7 +26,7 @@ COPIES = {
         ],
         "set": "mixed",
         "seed": 1,
-        "expect": "dmt_assembler.v:471",
+        "expect": "dmt_assembler.v:473",
     },
 }
 
