@@ -4,9 +4,12 @@ Project checks
 Four targets of the specification are not measured by the sign-off command:
 a four-state simulation in which no control output is unknown after reset, a
 scan shift through every chain, the SLVT share of the cells, and the clock
-insertion delay and skew. Two more checks follow the design rules: every
-register with a reset must be clocked during the reset, and every triple of
-edge levels must give the model's micro-triangles on the RTL. Each has a
+insertion delay and skew, and the lane-register fanout on the routed
+design. More checks follow the design rules: every register with a reset
+must be clocked during the reset, every triple of edge levels must give the
+model's micro-triangles on the RTL, the bench must pass from random start
+states, the branches removed as unreachable stay proved so, and the
+hand-off views must read back. Each has a
 script of its own and a make target, defined in ``tools/checks.mk`` or in
 the ``Makefile``. You run them from the project root:
 
@@ -16,8 +19,12 @@ the ``Makefile``. You run them from the project root:
    make scan-shift
    make slvt
    make clock-check
+   make fanout-routed
    make gated-reset
    make levels
+   make random-start
+   make proofs
+   make check-views
 
 Every check prints its progress as it runs and ends on a verdict. It exits
 non-zero when the design misses the bar, and also when it cannot run: a
@@ -39,6 +46,13 @@ clock-check    final netlist, SPEF, ``constraints/      insertion delay at most 
 gated-reset    synthesized netlist (``build/dmt/        no register that a synchronized reset reaches
                synth.v``), Liberty at SS                sits behind a clock gate that it does not reach
 levels         RTL, ``tests/cases/levels.*``            run ``levels`` of the testbench passes
+fanout-routed  routed layout (``build/dmt/final.def``)  at most 16 loads on any lane register
+random-start   RTL, ``tests/cases/mixed.*``             run ``mixed`` passes from random start
+                                                        states 1 to 3 in the four-state simulator
+proofs         RTL (``formal/``)                        each proof passes, reaches its cover, and
+                                                        fails on its changed copy of the RTL
+check-views    ``build/views``, sign-off slack report   every view reads back and keeps the pin plan,
+                                                        the die and the sign-off slack (Integration)
 =============  =======================================  ===========================================
 
 You can point a check at another input with a make variable, for example
@@ -187,4 +201,11 @@ clock-check    SPEF with the clock wires' resistance raised 400 times      inser
 gated-reset    ``tests/cases/gated_reset_bad.v``: a register with a        1 register behind a gate that stays closed
                synchronous reset behind a gate enabled by data alone       in reset, fails; ``make gated-reset`` runs
                                                                            this first every time
+fanout-routed  DEF of global placement before cloning and stitching        largest fanout 43, fails
+random-start   the bench from before commit f6e6dde, whose reset pins      ``mixed`` fails from start state 2
+               are low from time zero
+proofs         RTL copies with each proof's guard weakened                 each proof fails; ``make proofs`` runs
+                                                                           these every time
+check-views    ``tests/cases/views_bad_lef.py``: abstract of class          all four faults found; ``make check-views``
+               ``CORE``, 125 um high, ``clk`` on M5, ``vtx0_valid`` west   runs this first every time
 =============  ==========================================================  ============================================
