@@ -5,16 +5,18 @@ Integration
 cluster. This document gives what you need to place, power, clock and
 connect it. The ports and their protocols are specified in the interface
 document (Interface), and the port budgets in the clocking document (Clocks
-and resets, section Port budgets). Figures name the run that gave them:
-the layout is that of run ``final-6``, its sign-off is ``signoff-3``, and
-the views were written and read back in run ``views-1``.
+and resets, section Port budgets). Figures name the run that gave them.
+The layout is that of run ``final-9``, built from commit 312a756, and the
+sign-off figures of power, static drop and slack are those of its runs.
+The views were written and read back in the release run ``release-1.0``,
+which builds the same layout.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
 ``build/views/`` and then runs ``make check-views``, which reads every view
-back with the open tools and holds it to the plan (run ``views-1``).
+back with the open tools and holds it to the plan (run ``release-1.0``).
 
 =====================  ====================================================
 file                   contents
@@ -37,8 +39,27 @@ from the functional constraints without the port driving cell, so that the
 driver is not counted into every arc. The two SDC files name only the
 netlist's own ports, pins and cells and the kit's libraries, and source no
 other file. Read on ``dmt.v`` and the SPEF of the corner, they give the
-sign-off setup and hold slack of both modes at SS and FF within 0.7 ps
-(``views-1``).
+functional setup slack at SS (18.8 ps) and the hold slack at FF (7.6 ps
+in both modes) of the sign-off timing. On this layout the check does not
+pass. It reports five findings, one on the models (section Clocks) and
+four slacks more than its 2 ps from sign-off (``release-1.0``):
+
+=============  =====  ============  =============
+mode, corner   check  views (ps)    sign-off (ps)
+=============  =====  ============  =============
+func, SS       hold   +20.5         +23.1
+shift, SS      setup  +4,915.7      +4,809.2
+shift, SS      hold   +25.6         +23.1
+shift, FF      setup  +4,929.4      +4,917.8
+=============  =====  ============  =============
+
+The shift setup figures differ because the path from the lockup latch
+``scan_lockup_1`` to ``u_ring.copy[7]``, which is sign-off's worst in
+shift, is left unconstrained when the views are timed alone, so their
+worst path is the one into the latch. The cause of this and of the two
+hold differences was not found. Until it is, take the shift slack and the
+functional hold slack at SS from the sign-off timing, not from the
+views.
 
 Placement
 ---------
@@ -73,7 +94,9 @@ All signal pins lie on the outline, each on its own track. Each interface
 takes the stretch of its edge given below, and the two layers of an edge
 alternate from pin to pin. Read the exact coordinates from the ``PIN``
 shapes in ``dmt.lef``, because the stretches below are those of
-``final-6`` and move with the layout.
+``release-1.0`` and move with the layout. The abstract has 767 signal
+pins: 195 on M4 and 195 on M6 on the west edge, 162 and 162 on the east
+edge, and 27 on M5 and 26 on M7 on the south edge.
 
 =================  =======================================================================  ===  ====  =====  ======  ==================
 interface          ports                                                                    dir  pins  edge   layers  stretch (um)
@@ -82,17 +105,17 @@ core clock         ``clk``                                                      
 core reset         ``rst_n``                                                                in   1     west   M4      y = 6.4
 compressed blocks  ``cb_valid``, ``cb_data[127:0]``                                         in   129   west   M4, M6  y = 6.7 to 47.6
 compressed blocks  ``cb_ready``                                                             out  1     west   M4, M6  among the above
-base triangles     ``bt_valid``, ``bt_data[255:0]``                                         in   257   west   M4, M6  y = 47.9 to 129.4
+base triangles     ``bt_valid``, ``bt_data[255:0]``                                         in   257   west   M4, M6  y = 48.0 to 129.4
 base triangles     ``bt_ready``                                                             out  1     west   M4, M6  among the above
-triangle port 1    ``tri1_valid``, ``tri1_data[23:0]``                                      out  25    east   M4, M6  y = 2.6 to 12.5
+triangle port 1    ``tri1_valid``, ``tri1_data[23:0]``                                      out  25    east   M4, M6  y = 2.6 to 12.4
 triangle port 1    ``tri1_credit``                                                          in   1     east   M4, M6  among the above
 triangle port 0    ``tri0_valid``, ``tri0_data[23:0]``                                      out  25    east   M4, M6  y = 12.8 to 22.7
 triangle port 0    ``tri0_credit``                                                          in   1     east   M4, M6  among the above
-vertex port 1      ``vtx1_valid``, ``vtx1_data[133:0]``                                     out  135   east   M4, M6  y = 23.0 to 76.1
+vertex port 1      ``vtx1_valid``, ``vtx1_data[133:0]``                                     out  135   east   M4, M6  y = 23.1 to 76.0
 vertex port 1      ``vtx1_credit``                                                          in   1     east   M4, M6  among the above
 vertex port 0      ``vtx0_valid``, ``vtx0_data[133:0]``                                     out  135   east   M4, M6  y = 76.4 to 129.4
 vertex port 0      ``vtx0_credit``                                                          in   1     east   M4, M6  among the above
-ring               ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_clk``  in   19    south  M5, M7  x = 13.4 to 92.6
+ring               ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_clk``  in   19    south  M5, M7  x = 13.5 to 92.6
 ring               ``ring_out_valid``, ``ring_out_data[15:0]``                              out  17    south  M5, M7  among the above
 scan               ``scan_en``, ``scan_in[7:0]``                                            in   9     south  M5, M7  x = 106.3 to 182.9
 scan               ``scan_out[7:0]``                                                        out  8     south  M5, M7  among the above
@@ -103,23 +126,23 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps: 38 of
 ``VDD`` and 37 of ``VSS``, 1.2 um wide, 5.4 um apart on each net and
-alternating, from y = 2.39 to 129.64 um. Connect the cluster grid to them
-from above, through V9 from the Pad layer. The abstract blocks M9 between
-the straps.
+alternating, from y = 2.39 to 129.64 um (``release-1.0``). Connect the
+cluster grid to them from above, through V9 from the Pad layer. The
+abstract blocks M9 between the straps.
 
 The specification allows a static drop of 3% on each rail at SS, shared
 between the block and the cluster grid, since their drops add. The block's
 share was computed with the cluster grid represented by feed points on
 every fourth strap of each net (21.6 um apart) and every 21.6 um along the
 strap, 60 points a net, whose coordinates stand under ``[power]`` in
-``signoff/dmt.toml`` (``views-1`` checks that each lies on a pin of its
-net). With the SRAMs at 5 mW for each ``fakeram_256x128`` and 2 mW for each
-``fakeram7_128x64``, the block drops 2.04% on ``VSS`` and 2.03% on ``VDD``
-(12.8 mV at ``u_height_store.u_buf1_bank0``, ``signoff-3``). The cluster
-grid must therefore deliver the supply to these points within 0.96% of
-0.63 V, about 6 mV. Feed the straps at this pitch or closer, because a
-sparser feed raises the block's share. The block draws 59.0 mW at SS on
-the testbench's workload (``signoff-3``).
+``signoff/dmt.toml`` (``release-1.0`` checks that each lies on a pin of
+its net). With the SRAMs at 5 mW for each ``fakeram_256x128`` and 2 mW
+for each ``fakeram7_128x64``, the block drops 2.04% on ``VSS`` and 2.02%
+on ``VDD`` (12.8 mV at ``u_height_store.u_buf1_bank0``, ``final-9``). The
+cluster grid must therefore deliver the supply to these points within
+0.96% of 0.63 V, about 6 mV. Feed the straps at this pitch or closer,
+because a sparser feed raises the block's share. The block draws 58.2 mW at SS on
+the testbench's workload (``final-9``).
 
 Clocks
 ------
@@ -132,49 +155,55 @@ arcs. At an input slew of 0 ps, without on-chip variation:
 ==========  ============  ==================  ==================
 model       clock         earliest sink (ps)  latest sink (ps)
 ==========  ============  ==================  ==================
-SS          ``clk``       258.5               314.6
-SS          ``ring_clk``  80.1                107.1
-FF          ``clk``       159.8               200.0
-FF          ``ring_clk``  47.8                64.2
+SS          ``clk``       265.1               311.8
+SS          ``ring_clk``  279.3               312.1
+FF          ``clk``       161.0               192.2
+FF          ``ring_clk``  158.3               176.3
 ==========  ============  ==================  ==================
 
 The port budgets count from the mean clock arrival at the block's
 registers, so the front end and primitive setup must be clocked at that
 latency. Balance the cluster spine so that their port registers see the
-clock when the block's registers do, on average 280.8 ps after the edge at
-``clk`` at SS and 174.0 ps at FF, with on-chip variation (``views-1``).
-The specification limits the insertion delay to 350 ps at SS, and the
-sign-off clock check measured 339.6 ps at the latest SRAM clock pin with
-5% on-chip variation and the port driver (``signoff-3``).
+clock when the block's registers do, on average 282.2 ps after the edge at
+``clk`` at SS and 173.2 ps at FF, with on-chip variation (``release-1.0``).
+``ring_clk`` passes eleven buffers at its pin, which bring its registers
+near the latency of ``clk``, on average 300.5 ps at SS and 169.8 ps at FF,
+and the budgets of the ring ports count from that arrival. The
+specification limits the insertion delay to 350 ps at SS, and the clock
+check measured 335.2 ps at the latest SRAM clock pin
+(``u_height_store.u_buf1_bank1``) with 5% on-chip variation and the port
+driver (``final-9``).
 
 Time the block by its models with propagated clocks and the same 5%
 on-chip variation as its sign-off (``set_timing_derate -early 0.95 -late
 1.05``). The models hold the variation in their setup and hold tables but
 not in their clock-to-output arcs, and only with the derate do those arcs
 give the block's own figures. Read so, each port agrees with the flat
-netlist to 2.8 ps or better (``views-1``). Measured from the edge at
-``clk``, at 0 ps slew and 10 fF:
+netlist to 0.63 ps or better, except the hold of ``cb_valid`` at SS, where
+the model asks 4.5 ps more than the block needs (``release-1.0``). That
+lies on the safe side but beyond the check's 3 ps, and its cause was not
+found. Measured from the edge at ``clk``, at 0 ps slew and 10 fF:
 
 ==================  =====  ===============  ===============  ===============  ===============
 port                dir    SS setup or      SS hold or       FF setup or      FF hold or
                            latest out (ps)  earliest out     latest out       earliest out
 ==================  =====  ===============  ===============  ===============  ===============
-``bt_valid``        in     115.0            172.0            44.4             121.9
-``bt_ready``        out    590.4            441.0            329.0            259.2
-``cb_valid``        in     33.7             217.8            3.0              138.4
-``cb_ready``        out    553.4            444.5            316.7            247.6
-``vtx0_valid``      out    490.5            416.6            275.8            238.5
-``tri0_valid``      out    495.4            418.8            278.7            240.1
-``vtx0_credit``     in     -75.1            165.4            -74.4            127.8
-``ring_in_valid``   in     48.0             48.2             17.7             31.1
-``ring_out_valid``  out    271.4            227.8            135.5            117.4
+``bt_valid``        in     116.5            210.2            40.0             137.1
+``bt_ready``        out    590.1            453.9            338.7            252.7
+``cb_valid``        in     34.0             214.9            2.6              138.2
+``cb_ready``        out    562.2            444.4            324.9            251.8
+``vtx0_valid``      out    485.7            417.0            268.0            234.3
+``tri0_valid``      out    481.7            409.9            265.6            231.2
+``vtx0_credit``     in     -127.9           209.8            -92.4            140.8
+``ring_in_valid``   in     -93.4            215.5            -65.1            131.9
+``ring_out_valid``  out    499.0            424.9            260.4            226.6
 ==================  =====  ===============  ===============  ===============  ===============
 
 The ring ports count from the edge at ``ring_clk``. The models give the
 figures of every other port.
 
 The hold figures of the inputs are positive because the block's registers
-take the clock about 280 ps after the pin at SS. ``ring_clk`` runs at
+take the clock 280 to 300 ps after the pin at SS. ``ring_clk`` runs at
 250 MHz and is asynchronous to ``clk``. Every crossing has its own
 synchronizer in the block, so the two clocks need no relation at the
 cluster.
@@ -237,22 +266,22 @@ chain    flops   clocks                                       output
 1        1,645   145 on ``ring_clk`` from the ring reset      inverted
                  synchronizer, a lockup latch, then 1,500 on
                  ``clk``
-2        1,645   ``clk``                                      inverted
-3 to 7   1,644   ``clk``                                      as shifted
+2 to 7   1,644   ``clk``                                      as shifted
 =======  ======  ===========================================  =========
 
-The lengths and polarities are those of ``final-6``, as traced by
+The lengths and polarities are those of ``final-9``, as traced by
 ``scripts/scan_chains.py`` and shifted through every chain by ``make
-scan-shift`` (``SCAN PASS`` in ``signoff-3``). The layout's own scan
+scan-shift`` (``SCAN PASS`` in ``final-9``). The layout's own scan
 report gives them again on every build. To shift, hold ``scan_en`` high, hold
 ``rst_n`` and ``ring_rst_n`` high, and run both clocks at 10 ns in phase
 from one source. The lockup latch (``scan_lockup_*``, a ``DLLx1``) keeps
 chain 1 correct where it passes from ``ring_clk`` to ``clk``. In shift
 every port has 4 ns outside the block (``dmt_shift.sdc``), ``scan_in[1]``
 is timed against ``ring_clk`` and every ``scan_out`` against ``clk``. The
-shift mode signs off with 4.9 ns of setup slack and 29.7 ps of hold slack
-at SS, and 11.5 ps of hold slack at FF (the sign-off timing of
-``final-6``, read again on the views in ``views-1``). Hold ``scan_en`` low in functional mode.
+shift mode signs off with 4.8 ns of setup slack and 23.1 ps of hold slack
+at SS, and 7.6 ps of hold slack at FF (``final-9``). The views give the
+hold slack at FF again but not the figures at SS (section Views). Hold
+``scan_en`` low in functional mode.
 
 What the figures rest on
 ------------------------
@@ -269,6 +298,8 @@ What the figures rest on
   signal pins on M4 and supply pins.
 - The kit has no antenna rules, so no antenna check was made, and no
   device-level LVS deck: LVS traces the metal to the cells' pins only. The
-  DRC deck ran on 59 of the die's 294 windows (``signoff-3``).
+  DRC deck samples the die. It ran on 59 of the 294 windows of the same
+  outline in ``signoff-3``, on an earlier layout, and ``final-9`` ran no
+  DRC.
 - The timing models are generated by the timer from the routed block, not
   characterized by circuit simulation.
