@@ -43,6 +43,11 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram7_128x64.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 source $platform/setRC.tcl
+
+# Read the parasitics ahead of the constraints: the port budgets count from
+# the register nearest the mean clock arrival, which must be found on the
+# extracted clock wires, as sign-off finds it.
+read_spef $out/dmt_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
@@ -56,7 +61,6 @@ if {[info exists ::env(VIEWS_WRITE_SDC)]} {
 }
 
 # the timing model of this corner, on the parasitics of the views
-read_spef $out/dmt_$corner.spef
 write_timing_model -library_name dmt_$corner -cell_name dmt $out/dmt_$corner.lib
 puts "views: wrote dmt_$corner.lib"
 

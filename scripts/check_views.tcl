@@ -196,6 +196,21 @@ if {$part eq "sdc"} {
   set mode [setting VIEWS_MODE]
   read_sdc [readable $views/dmt_$mode.sdc]
   puts "clocks [lsort [lmap clock [all_clocks] {get_full_name $clock}]]"
+
+  # arrival at each port-budget reference pin against the mean arrival that sign-off follows at this corner
+  foreach pin [split [setting VIEWS_REFERENCE_PINS] ","] {
+    set reference [get_pins $pin]
+    set clock [get_full_name [get_property $reference clocks]]
+    set total 0.0
+    set count 0
+    foreach register [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {[string match fakeram* [get_property [get_cells -of_objects $register] ref_name]]} continue
+      set total [expr {$total + ([get_property $register arrival_min_rise] + [get_property $register arrival_max_rise]) / 2.0}]
+      incr count
+    }
+    set arrival [expr {([get_property $reference arrival_min_rise] + [get_property $reference arrival_max_rise]) / 2.0}]
+    puts "reference $pin $arrival [expr {$total / $count}]"
+  }
   puts "setup [worst_slack -max]"
   puts "hold [worst_slack -min]"
   worst_path max
