@@ -197,6 +197,10 @@ $(DMT_STAMP)/final.done: $(DMT_STAMP)/final.hash
 # openroad's gives the same slack, so openroad writes the parasitics, once: the kit has one set of rules.
 VIEWS_DIR ?= build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
+
+# The views check times the block and the constraints in laypnr, whose timer passes the clock
+# through a clock gate held open by scan_en and keeps the gates' enable checks; sta does neither.
+export VIEWS_TIMER = $(LAYPNR) -no_splash -exit
 VIEWS_RUN = taskset -c $(FLOW_CPUS) $(LAYPNR) -no_splash -exit flow/views.tcl
 views: $(DMT_STAMP)/final.done
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
