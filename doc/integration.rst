@@ -39,27 +39,28 @@ from the functional constraints without the port driving cell, so that the
 driver is not counted into every arc. The two SDC files name only the
 netlist's own ports, pins and cells and the kit's libraries, and source no
 other file. Read on ``dmt.v`` and the SPEF of the corner, they give the
-functional setup slack at SS (18.8 ps) and the hold slack at FF (7.6 ps
-in both modes) of the sign-off timing. On this layout the check does not
-pass. It reports five findings, one on the models (section Clocks) and
-four slacks more than its 2 ps from sign-off (``release-1.0``):
+sign-off slack of both modes at SS and FF within 3.7 ps (``release-1.0``):
 
 =============  =====  ============  =============
 mode, corner   check  views (ps)    sign-off (ps)
 =============  =====  ============  =============
-func, SS       hold   +20.5         +23.1
-shift, SS      setup  +4,915.7      +4,809.2
-shift, SS      hold   +25.6         +23.1
-shift, FF      setup  +4,929.4      +4,917.8
+func, SS       setup  +18.2         +18.8
+func, SS       hold   +21.8         +23.1
+func, FF       setup  +218.0        +221.7
+func, FF       hold   +7.6          +7.6
+shift, SS      setup  +4,809.1      +4,809.2
+shift, SS      hold   +21.8         +23.1
+shift, FF      setup  +4,917.8      +4,917.8
+shift, FF      hold   +7.6          +7.6
 =============  =====  ============  =============
 
-The shift setup figures differ because the path from the lockup latch
-``scan_lockup_1`` to ``u_ring.copy[7]``, which is sign-off's worst in
-shift, is left unconstrained when the views are timed alone, so their
-worst path is the one into the latch. The cause of this and of the two
-hold differences was not found. Until it is, take the shift slack and the
-functional hold slack at SS from the sign-off timing, not from the
-views.
+The port budgets count from a reference register near the mean clock
+arrival. The SDC files fix the one found at SS, while sign-off finds one
+again at each corner, so port paths may differ by that register's distance
+from the mean arrival (up to 3.0 ps here). Time the SDC files in a timer
+that passes the clock through a clock gate whose test enable is held at 1.
+OpenSTA does not: in shift it leaves every register behind a gate untimed,
+and it drops the gates' enable checks.
 
 Placement
 ---------
@@ -179,10 +180,9 @@ on-chip variation as its sign-off (``set_timing_derate -early 0.95 -late
 1.05``). The models hold the variation in their setup and hold tables but
 not in their clock-to-output arcs, and only with the derate do those arcs
 give the block's own figures. Read so, each port agrees with the flat
-netlist to 0.63 ps or better, except the hold of ``cb_valid`` at SS, where
-the model asks 4.5 ps more than the block needs (``release-1.0``). That
-lies on the safe side but beyond the check's 3 ps, and its cause was not
-found. Measured from the edge at ``clk``, at 0 ps slew and 10 fF:
+netlist to 0.54 ps or better when both are timed with the clock gates'
+enable checks (``release-1.0``). Measured from the edge at ``clk``, at
+0 ps slew and 10 fF:
 
 ==================  =====  ===============  ===============  ===============  ===============
 port                dir    SS setup or      SS hold or       FF setup or      FF hold or
