@@ -31,6 +31,7 @@ run                stage reached         WNS         TNS          hold    overfl
 `final-7`_         GDS, hold repair      +11.1       0            +9.7    751       0     11,231.8 um2, 60.2%
 `final-8`_         GDS, height store     +17.0       0            +10.1   74        0     11,178.7 um2, 60.0%
 `final-9`_         GDS, proofs' RTL      +13.6       0            +9.6    69        0     11,088.6 um2, 59.7%
+`release-1.0`_     release sign-off      +18.8       0            +7.6    69        0     same layout as final-9, PASS
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -51,14 +52,16 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _final-7: final-7.rst
 .. _final-8: final-8.rst
 .. _final-9: final-9.rst
+.. _release-1.0: release-1.0.rst
 
 Stage times
 -----------
 
 Times of run final-9, on 8 cores of the 15-core machine. The layout steps
 run the stock flow on the router named in ``tools/``. The floorplan check
-was not timed. The hand-off views with their check took 9 to 10 minutes on
-2 cores in views-1, and the whole sign-off run 48 minutes in signoff-3.
+was not timed. In the release run (release-1.0) the whole ``make signoff``
+took 52.8 minutes, of which the sign-off command took 37 on 8 threads, and
+``make views`` with its check 3.3 minutes.
 
 =======================  ===========
 stage                    time
@@ -74,7 +77,8 @@ final report and GDS     34 s
 final timing report      28 s
 =======================  ===========
 
-Run final-9 places 74,308 cells (without fill and taps) and six SRAMs. The
-last layout that passed a whole sign-off run is that of final-6 (signoff-3
-and signoff-4). The SRAMs have a typical view only, so every figure that
+Run final-9 places 74,308 cells (without fill and taps) and six SRAMs. Its
+layout is the one released: the release run built it again from a clean
+checkout and passed the whole sign-off run and the views check on it
+(release-1.0). The SRAMs have a typical view only, so every figure that
 rests on their timing is an estimate.

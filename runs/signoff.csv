@@ -4,16 +4,16 @@ dmt,bench_l4_triangle_cycles,153
 dmt,bench_lane_latency_cycles,11
 dmt,bench_steady_end_ns,5985.7
 dmt,bench_steady_start_ns,3100.1
-dmt,cell_area_um2,11413.3
+dmt,cell_area_um2,11088.6
 dmt,core_area_um2,25875.5
 dmt,die_area_um2,27378.7
 dmt,excepted_endpoints,90
 dmt,exceptions,9
-dmt,hold_slack_ns,0.011512
+dmt,hold_slack_ns,0.007644
 dmt,max_delays_ns,0.943
 dmt,period_ns,0.943
-dmt,power_mw,59.0434
-dmt,setup_slack_ns,0.024584
-dmt,synth_cells,65346
-dmt,timed_endpoints,54462
-dmt,wire_length_um,459127
+dmt,power_mw,58.0627
+dmt,setup_slack_ns,0.018843
+dmt,synth_cells,64189
+dmt,timed_endpoints,54458
+dmt,wire_length_um,437694
