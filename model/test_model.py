@@ -24,6 +24,10 @@ SET_STATUS = {"workload": 0, "mixed": 4, "stitch": 0, "errors": 7, "alt": 0, "sp
 # Sets in which NaN or infinite results can give two vertices of one micro-triangle the same position
 EQUAL_POSITIONS = {"errors", "special", "target_flushed", "target_negative", "target_infinite", "target_nan"}
 
+# The exact set repeats one base position under different heights to reach
+# arithmetic corner cases, so its triangles are not neighbours in a mesh.
+NOT_A_MESH = {"exact"}
+
 
 # Exact rational reference
 
@@ -585,6 +589,10 @@ def test_case_sets_watertight():
         config, results = load(prefix)
         name = os.path.basename(prefix)
         pairs, problems = shared_edge_problems(results)
+        if name in NOT_A_MESH:
+            assert len(model.read_hex(prefix + ".shared.hex")) == 0, name
+            print("  %s: not a mesh, %d pairs of triangles on common base positions not compared" % (name, len(pairs)))
+            continue
         assert not problems, (name, problems)
 
         # Every listed shared vertex lies on an edge that both triangles hold
