@@ -122,6 +122,24 @@ the distance of the fixed reference register from the mean arrival that
 sign-off follows, 3.0 ps at most here, on top of the 2 ps. Nothing else
 changed, and this run was made again on that commit.
 
+CI on the release
+-----------------
+
+The release run does not include CI. ``.ci/run`` on a clean clone of commit
+a4aee09, whose sources equal the release's, failed after 8 minutes in
+``make model``: the shared-edge check of the case sets took the five
+height-cancellation triangles of the ``exact`` set, which share their
+corners under different heights, for neighbours whose displaced edges must
+agree::
+
+    AssertionError: ('exact', ['triangles 2 and 3: vertices along the edge differ', ...
+    1 of 24 model checks failed
+
+Commit 18c441b leaves the set out of that check, since it is not a mesh,
+and requires it to list no shared vertex instead. It changes only the model
+checks, which neither ``make signoff`` nor ``make views`` reads, so the
+release was not run again; ``.ci/run`` passed on it in 16.6 minutes (998 s).
+
 What was not run or judged
 --------------------------
 
