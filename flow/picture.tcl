@@ -14,37 +14,59 @@ source [file join [file dirname [info script]] units.tcl]
 set block [ord::get_db_block]
 set unit_of [unit_of_cells $block]
 
-# Colour the cells by unit and show the macros, pins and the wires on M6 and M7. The lower
-# wires, the supply straps and the fill cells are left out, since they would cover the rest.
-# The legend stands in a margin east of the die, in the colours of the highlight groups.
+# pick a colour for each unit
+# The viewer fixes the colour of each highlight group, so the legend names the same colour. The
+# units with the most cells take the bright groups, and units that touch get different hues.
+set unit_colours {
+  u_setup        {0 green}
+  u_decoder      {1 yellow}
+  u_height_store {7 blue}
+  u_walker       {3 magenta}
+  u_lane         {4 red}
+  u_assembler    {2 cyan}
+  u_ring         {6 dark_magenta}
+}
+
+# Show the cells by unit and the SRAM outlines. Wires, supply straps, fill and taps are left
+# out, since at this size they hide which unit a region belongs to.
 proc take_picture {} {
-  global block unit_of
+  global block unit_of unit_colours
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/M6" visible true
-  gui::set_display_controls "Layers/M7" visible true
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Labels" visible true
+
+  # colour the cells and macros
+  set count 0
   dict for {inst unit} $unit_of {
-    set group [lsearch -exact $::dmt_units $unit]
-    if {$group >= 0} { gui::highlight_inst [$inst getName] $group }
+    if {![dict exists $unit_colours $unit]} continue
+    gui::highlight_inst [$inst getName] [lindex [dict get $unit_colours $unit] 0]
+    incr count
+  }
+  puts "picture: $count cells and macros coloured by unit"
+
+  # Select the SRAMs as well, since the selection draws a brighter outline than the highlight.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} { gui::selection_add_inst [$inst getName] }
   }
 
+  # write the legend east of the die
   set dbu [$block getDefUnits]
   set die [$block getDieArea]
   set width [expr {double([$die xMax]) / $dbu}]
   set height [expr {double([$die yMax]) / $dbu}]
-  set margin [expr {0.25 * $width}]
+  set margin [expr {0.27 * $width}]
   set step [expr {$height / 10}]
+  set x [expr {$width + 0.08 * $margin}]
   set y [expr {$height - $step}]
-  foreach unit $::dmt_units colour {green yellow cyan magenta red dark_green dark_magenta} {
-    gui::add_label [expr {$width + 0.12 * $margin}] $y [string range $unit 2 end] "left center" $colour 14
+  dict for {unit colour} $unit_colours {
+    gui::add_label $x $y "\u25a0" "left center" [lindex $colour 1] 14
+    gui::add_label [expr {$x + 0.11 * $margin}] $y [string range $unit 2 end] "left center" white 14
     set y [expr {$y - $step}]
   }
+
   save_image -area [list 0 0 [expr {$width + $margin}] $height] -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+  puts "picture: wrote $::env(PICTURE_PNG)"
 }
 gui::show "take_picture" false
