@@ -134,9 +134,11 @@ Open
   the margin. Ordering the chains by clock leaf after the tree was not
   tried.
 
-Not run on this layout: the other sign-off checks (the whole run is the
-lead's), the four-state simulation, the reset-reach and levels checks and
-the hand-off views.
+Not run in this run: the sign-off checks other than slack, electrical,
+power and drop, the four-state simulation, the reset-reach and levels
+checks and the hand-off views. The release run (`release-1.0`_) made all of
+them later on the same layout, built again from a clean checkout.
 
 .. _final-8: final-8.rst
 .. _signoff-3: signoff-3.rst
+.. _release-1.0: release-1.0.rst
