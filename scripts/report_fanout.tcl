@@ -62,6 +62,11 @@ foreach row [lsort -integer -decreasing -index 1 $rows] {
   puts $stream [format "%5d  %s" [lindex $row 1] [lindex $row 0]]
 }
 close $stream
+# A report from before cloning only records the count that cloning starts from.
+if {[info exists ::env(FANOUT_STAGE)]} {
+  puts "fanout: $::env(FANOUT_STAGE): [llength $rows] lane registers, largest fanout $worst, $over over $limit, not judged"
+  exit 0
+}
 puts "fanout: [llength $rows] lane registers, largest fanout $worst, $over over $limit"
 if {$over} {
   puts "fanout: FAIL"
