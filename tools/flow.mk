@@ -89,8 +89,9 @@ $(DMT_STAMP)/place.done: $(DMT_STAMP)/place.hash
 	@grep -E "^place:" $(DMT_BUILD)/place_report.log
 	@! grep -E "WARNING STA-[0-9]+\] .*(not found|does nothing)" $(DMT_BUILD)/place_report.log || \
 	  { echo "place: FAIL constraints that match nothing"; exit 1; }
-	@FANOUT_DEF=$(ORFS_RESULTS)/3_3_place_gp_unstitched.def FANOUT_REPORT=$(DMT_REPORTS)/fanout_global_place.rpt \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/report_fanout.tcl 2>&1 | grep "^fanout:" || true
+	@FANOUT_STAGE="report before cloning" FANOUT_DEF=$(ORFS_RESULTS)/3_3_place_gp_unstitched.def \
+	  FANOUT_REPORT=$(DMT_REPORTS)/fanout_global_place.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/report_fanout.tcl 2>&1 | grep "^fanout:"
 	FANOUT_DEF=$(DMT_ABS)/place.def FANOUT_REPORT=$(DMT_REPORTS)/fanout_place.rpt \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/report_fanout.tcl
 	sha256sum $(ORFS_RESULTS)/3_place.odb > $@
@@ -192,7 +193,45 @@ $(DMT_STAMP)/final.done: $(DMT_STAMP)/final.hash
 	@grep -E "^final:|Percentage drop|Worstcase IR drop" $(DMT_BUILD)/final_report.log
 	sha256sum $(DMT_BUILD)/final.def > $@
 
-# hand-off views: GDS, abstract, Liberty and parasitics at SS and at FF, netlist and constraints.
+# Power recovery ECO on release 1.0's routed database, in a build folder of its own. The stage
+# refuses any other database, keeps a copy of it as the start of the frozen check, and writes
+# the final DEF, netlist and merged GDS of the ECO, then its final timing report.
+POWER_BUILD   ?= build/dmt_power
+POWER_ABS     := $(abspath $(POWER_BUILD))
+POWER_STAMP   := $(POWER_BUILD)/stamps
+POWER_RESULTS := $(POWER_ABS)/flow/results/asap7/dmt/base
+RELEASE_1_0_DEF_SHA256 = 2e4cbac9551b1cb5889f601d94f2cb5a3d31b7fd12aef2c75cae1b82bcde1472
+ORFS_POWER = $(ORFS) DMT_BUILD=$(POWER_ABS) DMT_REPORTS=$(POWER_ABS)/reports
+POWER_INPUTS = $(DMT_STAMP)/final.done flow/config.mk flow/eco_power.tcl flow/eco_power_procs.tcl \
+  flow/repair_limits.tcl flow/repair_scan_enable.tcl flow/report_final.tcl constraints/shift.sdc \
+  tools/repair_options.tcl
+.PHONY: eco-power
+eco-power: $(POWER_STAMP)/eco_power.done
+$(POWER_STAMP)/eco_power.hash: FORCE $(DMT_STAMP)/final.done
+	@mkdir -p $(POWER_STAMP)
+	$(call stage_hash,$(POWER_INPUTS))
+$(POWER_STAMP)/eco_power.done: $(POWER_STAMP)/eco_power.hash
+	@rm -f $@
+	@echo "$(RELEASE_1_0_DEF_SHA256)  $(DMT_BUILD)/final.def" | sha256sum --check --status || \
+	  { echo "eco-power: FAIL $(DMT_BUILD)/final.def is not release 1.0's routed layout"; exit 1; }
+	@echo "eco-power: $(DMT_BUILD)/final.def is release 1.0's routed layout (sha256 $(RELEASE_1_0_DEF_SHA256))"
+	@rm -rf $(POWER_ABS)/flow $(POWER_ABS)/reports && mkdir -p $(POWER_RESULTS) $(POWER_ABS)/reports
+	cp $(DMT_BUILD)/final.def $(POWER_BUILD)/start.def
+	@$(call timed,$(ORFS_POWER) run RUN_SCRIPT=$(abspath flow/eco_power.tcl) RUN_LOG_NAME_STEM=7_power \
+	  DMT_POWER_FROM=$(ORFS_ECO)/6_final.odb > $(POWER_BUILD)/eco_power.log 2>&1,power eco)
+	@grep -E "^eco-power:" $(POWER_BUILD)/eco_power.log
+	@$(call timed,$(ORFS_POWER) do-6_report do-gds > $(POWER_BUILD)/final.log 2>&1,power final files)
+	cp $(POWER_RESULTS)/6_1_fill.sdc $(POWER_RESULTS)/6_final.sdc
+	cp $(POWER_RESULTS)/6_final.def $(POWER_BUILD)/final.def
+	cp $(POWER_RESULTS)/6_final.gds $(POWER_BUILD)/final.gds
+	cp $(POWER_RESULTS)/6_final.v $(POWER_BUILD)/final.v
+	@$(call timed,$(ORFS_POWER) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final \
+	  > $(POWER_BUILD)/final_report.log 2>&1,power final timing)
+	@grep -E "^final:|Percentage drop|Worstcase IR drop" $(POWER_BUILD)/final_report.log
+	sha256sum $(POWER_BUILD)/final.def > $@
+
+# hand-off views of the power recovery ECO's layout: GDS, abstract, Liberty and parasitics at SS
+# and at FF, netlist and constraints.
 # laypnr's own extraction gave 6.6 ps less setup slack at SS than the sign-off extraction, and
 # openroad's gives the same slack, so openroad writes the parasitics, once: the kit has one set of rules.
 VIEWS_DIR ?= build/views
@@ -202,22 +241,22 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 # through a clock gate held open by scan_en and keeps the gates' enable checks; sta does neither.
 export VIEWS_TIMER = $(LAYPNR) -no_splash -exit
 VIEWS_RUN = taskset -c $(FLOW_CPUS) $(LAYPNR) -no_splash -exit flow/views.tcl
-views: $(DMT_STAMP)/final.done
+views: $(POWER_STAMP)/eco_power.done
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
-	cp $(DMT_BUILD)/final.gds $(VIEWS_DIR)/dmt.gds
-	cp $(DMT_BUILD)/final.v $(VIEWS_DIR)/dmt.v
+	cp $(POWER_BUILD)/final.gds $(VIEWS_DIR)/dmt.gds
+	cp $(POWER_BUILD)/final.v $(VIEWS_DIR)/dmt.v
 	grep -v "^set_driving_cell" $(DMT_SDC) > $(VIEWS_WORK)/func_models.sdc
-	VIEWS_CORNER=SS VIEWS_EXTRACT=1 VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_DIR=$(VIEWS_DIR) \
+	VIEWS_CORNER=SS VIEWS_EXTRACT=1 VIEWS_DEF=$(POWER_BUILD)/final.def VIEWS_DIR=$(VIEWS_DIR) \
 	  taskset -c $(FLOW_CPUS) $(OPENROAD) -exit -no_init -no_splash flow/views.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
 	  || { tail -5 $(VIEWS_WORK)/spef.log; exit 1; }
 	cp $(VIEWS_DIR)/dmt_SS.spef $(VIEWS_DIR)/dmt_FF.spef
-	VIEWS_CORNER=SS VIEWS_LEF=1 VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
+	VIEWS_CORNER=SS VIEWS_LEF=1 VIEWS_DEF=$(POWER_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/SS.log 2>&1 || { tail -5 $(VIEWS_WORK)/SS.log; exit 1; }
-	VIEWS_CORNER=FF VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
+	VIEWS_CORNER=FF VIEWS_DEF=$(POWER_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/FF.log 2>&1 || { tail -5 $(VIEWS_WORK)/FF.log; exit 1; }
-	VIEWS_CORNER=SS VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_SDC=$(DMT_SDC) VIEWS_WRITE_SDC=dmt_func.sdc \
+	VIEWS_CORNER=SS VIEWS_DEF=$(POWER_BUILD)/final.def VIEWS_SDC=$(DMT_SDC) VIEWS_WRITE_SDC=dmt_func.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/func_sdc.log 2>&1 || { tail -5 $(VIEWS_WORK)/func_sdc.log; exit 1; }
-	VIEWS_CORNER=SS VIEWS_DEF=$(DMT_BUILD)/final.def VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=dmt_shift.sdc \
+	VIEWS_CORNER=SS VIEWS_DEF=$(POWER_BUILD)/final.def VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=dmt_shift.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/shift_sdc.log 2>&1 || { tail -5 $(VIEWS_WORK)/shift_sdc.log; exit 1; }
 	@grep -h "^views: wrote" $(VIEWS_WORK)/*.log
 	@for view in dmt.gds dmt.lef dmt.v dmt_SS.lib dmt_FF.lib dmt_SS.spef dmt_FF.spef dmt_func.sdc dmt_shift.sdc; do \
@@ -226,7 +265,7 @@ views: $(DMT_STAMP)/final.done
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(VIEWS_DIR)
 
 # a small picture of the layout, from the final DEF where there is one
-PICTURE_DEF = $(firstword $(wildcard $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
+PICTURE_DEF = $(firstword $(wildcard $(POWER_BUILD)/final.def $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
 picture:
 	@test -f $(PICTURE_DEF) || { echo "picture: no layout in $(DMT_BUILD)"; exit 1; }
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=800 \
