@@ -1,12 +1,13 @@
 # Tessellator dmt: verification and sign-off targets
 
 SIGNOFF_CONFIG ?= signoff/dmt.toml
+POWER_CONFIG   ?= signoff/dmt_power.toml
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 
-.PHONY: all bench coverage model ci signoff check-routed fanout-routed gated-reset check-views proofs
+.PHONY: all bench coverage model ci signoff check-routed fanout-routed gated-reset check-views proofs check-power
 
-all: final
+all: final eco-power
 
 # testbench on the RTL, with the lock and design checks ahead of it
 bench:
@@ -20,11 +21,12 @@ coverage:
 model:
 	python3 model/test_model.py
 
-# what every landing runs: the bench, the levels set, the mixed set from random
-# start states, the flow through global placement, the reset reach,
-# equivalence of the placed netlist, the early constraint checks and the
-# floorplan check
+# what every landing runs: the bench, the configuration of the power recovery
+# ECO read, the levels set, the mixed set from random start states, the flow
+# through global placement, the reset reach, equivalence of the placed
+# netlist, the early constraint checks and the floorplan check
 ci: bench coverage model
+	signoff validate $(POWER_CONFIG)
 	$(MAKE) levels
 	$(MAKE) random-start
 	$(MAKE) place
@@ -38,7 +40,9 @@ ci: bench coverage model
 proofs:
 	PROOF_CPUS=$(FLOW_CPUS) formal/run_proofs.sh
 
-# the whole sign-off run on the final layout (SIGNOFF_FLAGS=--record keeps its figures)
+# The whole sign-off run and the own checks on release 1.0's layout, then the power recovery
+# ECO on it with its own sign-off run and the own checks that read a layout
+# (SIGNOFF_FLAGS=--record keeps the figures of both).
 signoff:
 	$(MAKE) final
 	status=0; \
@@ -46,19 +50,34 @@ signoff:
 	for check in check-routed fanout-routed gated-reset levels four-state scan-shift slvt clock-check proofs; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
+	$(MAKE) eco-power || status=1; \
+	signoff run $(POWER_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-power || status=1; \
+	exit $$status
+
+# the own checks that read a layout, on the power recovery ECO's layout
+POWER_SIGNOFF = build/signoff/dmt-power
+check-power:
+	status=0; \
+	for check in check-routed fanout-routed scan-shift slvt clock-check; do \
+	  $(MAKE) $$check LAYOUT_BUILD=$(POWER_BUILD) CHECKS_BUILD=build/checks_power \
+	    SCAN_NETLIST=$(POWER_BUILD)/final.v SLVT_DESIGN=$(POWER_BUILD)/final.def \
+	    CLOCK_DESIGN=$(POWER_SIGNOFF)/layout/final.v CLOCK_SPEF=$(POWER_SIGNOFF)/parasitics/SS.spef || status=1; \
+	done; \
 	exit $$status
 
 # the floorplan and scan check again, on the routed design
+LAYOUT_BUILD ?= build/dmt
 check-routed:
-	CHECK_DEF=build/dmt/final.def CHECK_NETLIST=build/dmt/synth.v \
+	CHECK_DEF=$(LAYOUT_BUILD)/final.def CHECK_NETLIST=build/dmt/synth.v \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # lane-register fanout on the routed design, at most 16 loads on each lane register's own net
-FANOUT_ROUTED_DEF ?= build/dmt/final.def
+FANOUT_ROUTED_DEF ?= $(LAYOUT_BUILD)/final.def
 fanout-routed:
 	@test -f $(FANOUT_ROUTED_DEF) || { echo "fanout: FAIL no routed design $(FANOUT_ROUTED_DEF)"; exit 1; }
-	@mkdir -p build/dmt/reports
-	FANOUT_DEF=$(FANOUT_ROUTED_DEF) FANOUT_REPORT=build/dmt/reports/fanout_routed.rpt \
+	@mkdir -p $(LAYOUT_BUILD)/reports
+	FANOUT_DEF=$(FANOUT_ROUTED_DEF) FANOUT_REPORT=$(LAYOUT_BUILD)/reports/fanout_routed.rpt \
 	  openroad -exit -no_init -no_splash scripts/report_fanout.tcl
 
 # every register that takes a synchronous reset must be clocked during the
@@ -74,11 +93,11 @@ gated-reset:
 	  fi
 	python3 scripts/check_gated_reset.py build/dmt/synth.v --models tests/models/fakeram7_128x64.v tests/models/fakeram_256x128.v
 
-# sign-off slack by mode and corner on the final layout, which the views are held to; after a
-# whole run, VIEWS_SLACK=build/signoff/dmt takes its report instead
+# sign-off slack by mode and corner on the power recovery ECO's layout, which the views are
+# held to; after a whole run, VIEWS_SLACK=build/signoff/dmt-power takes its report instead
 VIEWS_SLACK ?= build/signoff_slack
-$(VIEWS_SLACK)/report.json: build/dmt/final.def
-	signoff run $(SIGNOFF_CONFIG) --only slack -j $(SIGNOFF_CORES) --out $(VIEWS_SLACK)
+$(VIEWS_SLACK)/report.json: $(POWER_BUILD)/final.def
+	signoff run $(POWER_CONFIG) --only slack -j $(SIGNOFF_CORES) --out $(VIEWS_SLACK)
 
 # the hand-off views read back, after the check has rejected an abstract with four faults
 PYTHON_EXE ?= python3
@@ -97,7 +116,7 @@ check-views: $(VIEWS_SLACK)/report.json
 	  done; \
 	  echo "check-views: the bad abstract in $(VIEWS_BAD) was rejected for all four faults, as it must be"
 	taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --signoff $(VIEWS_SLACK)/report.json \
-	  --layout build/dmt/final.def
+	  --layout $(POWER_BUILD)/final.def
 
 include tools/flow.mk
 include tools/checks.mk
