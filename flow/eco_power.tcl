@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 file delete -force $::env(REPORTS_DIR)/7_eco_drc.rpt
 
 # Keep this much setup slack, in ps, through every changed cell. The floorplan document derives it
-# from release 1.0, where the flow read no end within 100 ps of setup more than 3.0 ps above
-# sign-off; the other 2 ps cover the wires that the ECO routes again.
-set setup_margin 5.0
+# from an ECO layout on which the flow read no end within 10 ps of setup more than 1.6 ps above
+# sign-off.
+set setup_margin 2.0
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # time both modes at both corners
