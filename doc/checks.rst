@@ -59,6 +59,19 @@ You can point a check at another input with a make variable, for example
 ``make slvt SLVT_DESIGN=build/dmt/place.def`` or ``make scan-shift
 SCAN_NETLIST=...``.
 
+``make signoff`` runs every check on release 1.0's layout, and then ``make
+check-power`` runs the five that read a layout (``check-routed``,
+``fanout-routed``, ``scan-shift``, ``slvt`` and ``clock-check``) on the
+layout of the power recovery ECO (``build/dmt_power/``, Floorplan, section
+Power recovery ECO), with its logs in ``build/checks_power/``. The clock
+check then reads the ECO's sign-off extraction. The other checks read the
+RTL or the synthesized netlist, which the ECO leaves as they are.
+
+The placement stage also reports the lane-register fanout of the first
+global placement, before cloning. That report records the count that
+cloning starts from and is not judged, so its line reads ``fanout: report
+before cloning: ...`` and ends in ``not judged``.
+
 Four-state simulation
 ---------------------
 

@@ -399,6 +399,76 @@ had 297 ends under the margin and broke no slew or capacitance limit. The
 ECO added 244 hold buffers, which brought every end to the margin (9.6 ps
 at the worst), and the router left no marker.
 
+Power recovery ECO
+------------------
+
+Release 1.1 recovers power by an ECO on release 1.0's routed database, so
+that release 1.0 stays buildable as it is. ``make eco-power`` first checks
+that ``build/dmt/final.def`` is release 1.0's (sha256 2e4cbac9...), keeps a
+copy of it as ``build/dmt_power/start.def`` for the frozen check of
+sign-off, and runs ``flow/eco_power.tcl`` in ``build/dmt_power/`` on 8
+threads. The floorplan, macros, pins, clock tree, scan order and power grid
+stay as they are. The script times both modes at SS and FF on parasitics
+extracted from the routed wires and takes these steps, each from a cause in
+release 1.0's sign-off reports:
+
+#. Threshold voltage. SLVT cells leak about four times as much as LVT
+   cells and switch with about twice the internal power of RVT cells, and
+   release 1.0 has 10,588 of them for 0.60 mW of leakage. Each
+   combinational SLVT cell, the leakiest first, goes to RVT where the worst
+   setup slack through it, in both modes at SS, keeps the setup margin
+   below, else to LVT where that keeps it. LVT cells then go to RVT the
+   same way. Cells with ample slack are swapped in bulk passes, each
+   followed by a pass along every path under the margin that takes back
+   its swapped cells until the path keeps the margin; the rest are tried
+   one at a time. The clock tree, the clock gates, the registers and the
+   port buffers keep their cells.
+#. Drive strength. Combinational cells of drive 2 and more, repair buffers
+   among them, go to the smallest drive that keeps the margin, in the same
+   way. Slew, capacitance and fanout are repaired afterwards with the
+   flow's margins.
+#. Hold buffers. Each ``cb_data`` bit feeds the eight beat registers of the
+   decoder, and the hold repair after the tree gave many of their branches
+   a buffer chain each. The ECO takes those chains out and pads the net
+   behind the input buffer instead, until its worst end keeps the hold
+   margin. It then takes out every hold buffer whose ends keep the hold
+   margin without it, by the early arrival that the buffer adds, and
+   repairs hold in both modes to the margin of 10 ps, mending only the ends
+   that miss it.
+#. Routing. The resized and new cells are legalized while every other cell
+   is locked, the nets at a new, moved or resized cell lose their wires and
+   are routed again by the router's incremental global and detailed
+   routing, and the rows are filled again. A threshold swap keeps the
+   footprint and the pins, so its nets keep their wires. The cells of the
+   clock tree stay locked from start to end, because hold repair shifts
+   neighbouring cells to make room for its buffers.
+#. Repair on the new wires. The routed result is extracted and timed
+   again. Where setup misses, hold falls under half its margin or a limit
+   breaks, setup is repaired to 0 and hold to its margin on the extracted
+   wires, and those changes are placed and routed in the same way. Setup
+   repair may size and buffer cells here, but swaps no pins and rebuilds no
+   logic, which the frozen check of sign-off would refuse.
+
+Before any of this the script checks that the libraries allow each change:
+no swap of threshold or drive may raise the capacitance of an input pin.
+In the kit, two-input XOR and XNOR cells of drive 1 load each input with
+1.39 fF against 0.90 fF at drive 2, and such a downsizing slows every
+other path through the driver (run eco-power-1).
+
+The setup margin is 2 ps. On release 1.0's layout the flow's timing and
+sign-off's were compared end by end at SS: of the 1,344 ends within 100 ps
+of setup in the flow, none read more than 3.0 ps more slack in the flow
+than in sign-off (the worst were the enables of the decoder's beat clock
+gates), and on the 324 ends within 50 ps the flow read at least 2.7 ps
+less. A first ECO was therefore made with 5 ps, 3.0 ps and 2 ps for the
+rerouted wires (run eco-power-3). On its layout, where the changes had
+brought many more ends near the margin, the same comparison found none of
+the 798 ends within 10 ps of setup in the flow more than 1.6 ps above
+sign-off, and the worst end read +2.7 ps in the flow and +2.6 ps in
+sign-off. The margin of 2 ps covers those 1.6 ps; the repair round after
+routing holds the flow to 0 on the new wires. The hold margin is the
+flow's 10 ps, whose derivation is given above.
+
 Hand-off views
 --------------
 
