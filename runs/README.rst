@@ -8,7 +8,10 @@ runs with the built tree and extracted parasitics. Overflow is in tracks
 after global routing, and DRC counts the markers that detailed routing
 leaves. Area is the standard-cell area without fill and taps, and the
 utilization counts cells, taps and SRAMs against the core. From final-4 on,
-hold covers the shift mode as well.
+hold covers the shift mode as well. The power ECO runs start from release
+1.0's routed layout; their area is the flow's, registers and clock tree
+included, and their power is sign-off's at the workload unless marked as
+an estimate.
 
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 run                stage reached         WNS         TNS          hold    overflow  DRC   area
@@ -32,6 +35,13 @@ run                stage reached         WNS         TNS          hold    overfl
 `final-8`_         GDS, height store     +17.0       0            +10.1   74        0     11,178.7 um2, 60.0%
 `final-9`_         GDS, proofs' RTL      +13.6       0            +9.6    69        0     11,088.6 um2, 59.7%
 `release-1.0`_     release sign-off      +18.8       0            +7.6    69        0     same layout as final-9, PASS
+`eco-power-1`_     power ECO, stopped    --          --           --      --        --    placement check failed
+`eco-power-2`_     power ECO, routed     -4.5        -4.5         -14.9   --        0     11,037.1 um2, frozen failed
+`eco-power-3`_     power ECO, sign-off   +2.6        0            +7.3    --        0     11,031.2 um2, 56.99 mW
+                   groups
+`eco-power-4`_     power ECO, routed     +0.7 flow   0            +10.1   --        0     11,012.4 um2, 57.05 mW est.
+`eco-power-5`_     power ECO, sign-off   +2.9        0            +7.5    --        0     11,031.8 um2, 56.96 mW
+                   groups
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -53,6 +63,11 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _final-8: final-8.rst
 .. _final-9: final-9.rst
 .. _release-1.0: release-1.0.rst
+.. _eco-power-1: eco-power-1.rst
+.. _eco-power-2: eco-power-2.rst
+.. _eco-power-3: eco-power-3.rst
+.. _eco-power-4: eco-power-4.rst
+.. _eco-power-5: eco-power-5.rst
 
 Stage times
 -----------
