@@ -1,5 +1,5 @@
 eco-power-3: threshold swaps, then downsizing, with a margin of 5 ps
-===================================================================
+====================================================================
 
 This run made ``make eco-power`` on 8 threads with the repair on the new
 wires of `eco-power-2`_ and with the registers swapped too, after the

@@ -1,5 +1,5 @@
 final-9: every SRAM stack back, on the revision from the proofs
-==============================================================
+===============================================================
 
 This run built the layout of commit f61719d with ``make final
 FLOW_CPUS=7-14`` from synthesis. It carries three changes against
