@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG ?= signoff/dmt.toml
 POWER_CONFIG   ?= signoff/dmt_power.toml
+POWER_BUILD    ?= build/dmt_power
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 
