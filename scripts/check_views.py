@@ -351,7 +351,9 @@ def check_gds(report, views, pins, netlist_text, power_config):
                   if not any(layer == point[0] and x0 <= point[1] <= x1 and y0 <= point[2] <= y1
                              for layer, x0, y0, x1, y1 in pins.get(net, {"shapes": []})["shapes"])]
         report.say(part, f"{len(points) - len(missed)} of {len(points)} {net} feed points of {power_config} on {net} pins")
-        if not points or missed:
+        if not points:
+            report.fail(part, f"{power_config} gives no {net} feed points")
+        elif missed:
             report.fail(part, f"{len(missed)} {net} feed points miss the {net} pins")
 
 
@@ -607,7 +609,7 @@ def main():
     parser.add_argument("--only", default=",".join(PARTS), help=f"parts to check, of {','.join(PARTS)}")
     parser.add_argument("--signoff", help="report.json of a sign-off run with the slack check")
     parser.add_argument("--layout", help="layout the sign-off report must have read, as named in it")
-    parser.add_argument("--power", default="signoff/dmt.toml", help="sign-off configuration with the feed points")
+    parser.add_argument("--power", default="signoff/dmt_common.toml", help="sign-off settings with the feed points")
     parser.add_argument("--work", type=Path, help="folder for logs, default VIEWS/check")
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
