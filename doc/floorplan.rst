@@ -421,8 +421,12 @@ release 1.0's sign-off reports:
    same way. Cells with ample slack are swapped in bulk passes, each
    followed by a pass along every path under the margin that takes back
    its swapped cells until the path keeps the margin; the rest are tried
-   one at a time. The clock tree, the clock gates, the registers and the
-   port buffers keep their cells.
+   one at a time. The registers follow in the same order, one at a time,
+   each kept where the paths from it keep the setup margin and its own
+   inputs keep the setup margin and the hold margin, or the hold slack
+   they had. The clock tree, the clock gates, the reset synchronizers, the
+   lockup latch and the port buffers keep their cells. A last pass takes
+   back changed cells along any path that has fallen under the margin.
 #. Drive strength. Combinational cells of drive 2 and more, repair buffers
    among them, go to the smallest drive that keeps the margin, in the same
    way. Slew, capacitance and fanout are repaired afterwards with the
