@@ -42,6 +42,8 @@ run                stage reached         WNS         TNS          hold    overfl
 `eco-power-4`_     power ECO, routed     +0.7 flow   0            +10.1   --        0     11,012.4 um2, 57.05 mW est.
 `eco-power-5`_     power ECO, sign-off   +2.9        0            +7.5    --        0     11,031.8 um2, 56.96 mW
                    groups
+`release-1.1`_     release sign-off      +2.9        0            +7.5    --        0     same layout as eco-power-5,
+                   with the ECO                                                           dmt-power OPEN on power
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -68,6 +70,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _eco-power-3: eco-power-3.rst
 .. _eco-power-4: eco-power-4.rst
 .. _eco-power-5: eco-power-5.rst
+.. _release-1.1: release-1.1.rst
 
 Stage times
 -----------
@@ -76,7 +79,10 @@ Times of run final-9, on 8 cores of the 15-core machine. The layout steps
 run the stock flow on the router named in ``tools/``. The floorplan check
 was not timed. In the release run (release-1.0) the whole ``make signoff``
 took 52.8 minutes, of which the sign-off command took 37 on 8 threads, and
-``make views`` with its check 3.3 minutes.
+``make views`` with its check 3.3 minutes. In the release run of release 1.1
+(release-1.1) ``make signoff`` took 102.3 minutes for both layouts, of
+which the power recovery ECO took 22 minutes and the two runs of the
+sign-off command 34 and 28 minutes on 10 threads.
 
 =======================  ===========
 stage                    time

@@ -29,7 +29,16 @@ Steps
     final: 0 router markers in 7_eco_drc.rpt
 
 After the threshold swaps the downsizing found little slack left: 1,186
-cells at 150 ps and more and a few hundred below. On the new wires the
+cells at 150 ps and more and a few hundred below. That first pass took
+the flow's setup WNS from +5.0 to +2.6 ps and the failing paths held none
+of its cells, so nothing could be taken back; the last pass after the
+downsizing found the same. The changes make no input pin heavier, and the
+timer reads coupling capacitance as ground, so the cause was not found.
+The later passes keep the margin on the paths they touch, and the repair
+round after routing holds the flow's WNS at 0 or more::
+
+    eco-power: threshold swaps: setup WNS 5.0 ps, hold WNS 9.6 ps, 74228 cells, 11085.1 um2
+    eco-power: downsizing at 150 ps and more: 1186 resized, 0 taken back, setup WNS 2.6 ps On the new wires the
 decoder's beat registers missed hold again, by up to 14.9 ps, and the
 repair round mended them with 28 more buffers on 86 nets.
 

@@ -17,3 +17,21 @@ dmt,setup_slack_ns,0.018843
 dmt,synth_cells,64189
 dmt,timed_endpoints,54458
 dmt,wire_length_um,437694
+dmt-power,bench_credit_return_limit_cycles,2
+dmt-power,bench_l4_triangle_cycles,153
+dmt-power,bench_lane_latency_cycles,11
+dmt-power,bench_steady_end_ns,5985.7
+dmt-power,bench_steady_start_ns,3100.1
+dmt-power,cell_area_um2,11035.3
+dmt-power,core_area_um2,25875.5
+dmt-power,die_area_um2,27378.7
+dmt-power,excepted_endpoints,90
+dmt-power,exceptions,9
+dmt-power,hold_slack_ns,0.007495
+dmt-power,max_delays_ns,0.943
+dmt-power,period_ns,0.943
+dmt-power,power_mw,56.9646
+dmt-power,setup_slack_ns,0.002933
+dmt-power,synth_cells,64189
+dmt-power,timed_endpoints,54458
+dmt-power,wire_length_um,437382
