@@ -38,8 +38,9 @@ The later passes keep the margin on the paths they touch, and the repair
 round after routing holds the flow's WNS at 0 or more::
 
     eco-power: threshold swaps: setup WNS 5.0 ps, hold WNS 9.6 ps, 74228 cells, 11085.1 um2
-    eco-power: downsizing at 150 ps and more: 1186 resized, 0 taken back, setup WNS 2.6 ps On the new wires the
-decoder's beat registers missed hold again, by up to 14.9 ps, and the
+    eco-power: downsizing at 150 ps and more: 1186 resized, 0 taken back, setup WNS 2.6 ps
+
+On the new wires the decoder's beat registers missed hold again, by up to 14.9 ps, and the
 repair round mended them with 28 more buffers on 86 nets.
 
 Sign-off
