@@ -7,28 +7,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 file delete -force $::env(REPORTS_DIR)/7_eco_drc.rpt
 
-# both modes: func in the flow's corners, shift in scenes of its own
-set ::clock_tree_built 1
-set_mode func
-read_sdc $::env(DMT_SDC_PATH)
-read_sdc -mode shift $::env(DMT_SHIFT_SDC_PATH)
-source $::env(DMT_FLOW_DIR)/repair_limits.tcl
-
-# extract the routed wires and time every scene with them
-proc extract_all {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  read_spef -name extracted $spef
-}
-extract_all 7_eco_start
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES) -spef extracted
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES) -spef extracted
-set_mode func
+# both modes on the extracted wires
+source $::env(DMT_FLOW_DIR)/eco_common.tcl
+time_routed_design 7_eco_start
 
 # Count hold as missed within half the flow's hold margin, since the sign-off extraction reads
 # hold a few ps apart from this one. Count limits with scan_en free, as repair_scan_enable.tcl
@@ -91,22 +72,10 @@ if {![misses before]} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
     }
   }
-  foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
   puts "eco: [dict size $changed] nets to route again"
 
   # route the changed nets and fill the rows again
-  global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  detailed_route {*}$route_args
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  route_again [dict values $changed]
 
   extract_all 7_eco_end
   misses after

@@ -13,28 +13,9 @@ file delete -force $::env(REPORTS_DIR)/7_eco_drc.rpt
 set setup_margin 2.0
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# time both modes at both corners
-set ::clock_tree_built 1
-set_mode func
-read_sdc $::env(DMT_SDC_PATH)
-read_sdc -mode shift $::env(DMT_SHIFT_SDC_PATH)
-source $::env(DMT_FLOW_DIR)/repair_limits.tcl
-
-# extract the routed wires and time every scene with them
-proc extract_all {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  read_spef -name extracted $spef
-}
-extract_all 7_power_start
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES) -spef extracted
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES) -spef extracted
-set_mode func
+# time both modes at both corners on the extracted wires
+source $::env(DMT_FLOW_DIR)/eco_common.tcl
+time_routed_design 7_power_start
 set slow_scene [lindex [get_scenes] 0]
 source $::env(DMT_FLOW_DIR)/eco_power_procs.tcl
 

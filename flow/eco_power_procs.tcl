@@ -494,8 +494,8 @@ proc cell_snapshot {} {
 }
 
 # Legalize the cells that are new or resized since a snapshot, with every other cell locked,
-# take the wires off each net at a new, moved or resized cell, and route those nets again in
-# the incremental global routing that is open. A threshold swap keeps the footprint and the
+# and route again each net at a new, moved or resized cell in the incremental global routing
+# that is open. A threshold swap keeps the footprint and the
 # pins, so its nets keep their wires.
 proc legalize_and_route {snapshot} {
   set block [ord::get_db_block]
@@ -526,19 +526,6 @@ proc legalize_and_route {snapshot} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
     }
   }
-  foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
   puts "eco-power: [dict size $changed] nets to route again"
-
-  global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  detailed_route {*}$route_args
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  route_again [dict values $changed]
 }
