@@ -162,7 +162,7 @@ $(DMT_STAMP)/route.done: $(DMT_STAMP)/route.hash
 # ECO on the routed database: both modes on extracted wires, repair, incremental routing, then
 # the final DEF, netlist and merged GDS of the flow variant eco
 ORFS_ECO = $(DMT_ABS)/flow/results/asap7/dmt/eco
-ECO_INPUTS = $(DMT_STAMP)/route.done flow/config.mk flow/eco.tcl flow/repair_limits.tcl \
+ECO_INPUTS = $(DMT_STAMP)/route.done flow/config.mk flow/eco.tcl flow/eco_common.tcl flow/repair_limits.tcl \
   flow/repair_scan_enable.tcl flow/hold_report.tcl flow/pre_final_report.tcl constraints/shift.sdc \
   tools/repair_options.tcl
 eco: $(DMT_STAMP)/eco.done
@@ -202,7 +202,7 @@ POWER_STAMP   := $(POWER_BUILD)/stamps
 POWER_RESULTS := $(POWER_ABS)/flow/results/asap7/dmt/base
 RELEASE_1_0_DEF_SHA256 = 2e4cbac9551b1cb5889f601d94f2cb5a3d31b7fd12aef2c75cae1b82bcde1472
 ORFS_POWER = $(ORFS) DMT_BUILD=$(POWER_ABS) DMT_REPORTS=$(POWER_ABS)/reports
-POWER_INPUTS = $(DMT_STAMP)/final.done flow/config.mk flow/eco_power.tcl flow/eco_power_procs.tcl \
+POWER_INPUTS = $(DMT_STAMP)/final.done flow/config.mk flow/eco_common.tcl flow/eco_power.tcl flow/eco_power_procs.tcl \
   flow/repair_limits.tcl flow/repair_scan_enable.tcl flow/report_final.tcl constraints/shift.sdc \
   tools/repair_options.tcl
 .PHONY: eco-power
