@@ -21,6 +21,11 @@ before it starts. The ECO's ``final.def`` (sha256 d421e31b...) equals that
 of run `eco-power-5`_, made on 7 threads, and that of another build in the
 working folder on 8 threads.
 
+After the release, commits 000feed and fa838cc moved the steps that both ECOs share
+into ``flow/eco_common.tcl``. ``make final`` and ``make eco-power`` in the
+working folder then gave both ``final.def`` files byte for byte again
+(2e4cbac9... and d421e31b...), so the figures below hold for it too.
+
 Verdicts
 --------
 
