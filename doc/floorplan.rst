@@ -473,6 +473,139 @@ sign-off. The margin of 2 ps covers those 1.6 ps; the repair round after
 routing holds the flow to 0 on the new wires. The hold margin is the
 flow's 10 ps, whose derivation is given above.
 
+Spare cells
+-----------
+
+The block goes twelve times into the GPU, so a late fix after the base
+layers are made has to be a change in metal alone, and it can only use
+cells that are already placed. Release 1.2 adds spare cells to release
+1.1's routed layout as an ECO (``make eco-spare``, ``flow/eco_spare.tcl``,
+settings in ``flow/spare.mk``). Every spare sits in a cluster of a fixed
+mix, every input is tied low, and every output is left open.
+
+=====  =======================  ===============  =====================================================
+kind   cell                     in each cluster  use in a fix
+=====  =======================  ===============  =====================================================
+inv    ``INVx2_ASAP7_75t_R``    2                inversion, an inverter pair as a buffer, a mux select
+buf    ``BUFx2_ASAP7_75t_R``    1                buffering a long or heavy net
+nand2  ``NAND2x1_ASAP7_75t_R``  2                gating, any two-input function with inverters
+nor2   ``NOR2x1_ASAP7_75t_R``   2                gating, any two-input function with inverters
+aoi21  ``AOI21x1_ASAP7_75t_R``  1                a term added to or masked in a condition
+oai21  ``OAI21x1_ASAP7_75t_R``  1                as aoi21, of the other polarity
+aoi22  ``AOI22x1_ASAP7_75t_R``  1                an inverting two-way select
+oai22  ``OAI22x1_ASAP7_75t_R``  1                as aoi22, of the other polarity
+xor2   ``XOR2x2_ASAP7_75t_R``   1                a bit inverted under a condition, parity
+xnor2  ``XNOR2x2_ASAP7_75t_R``  1                a compare
+mux2   ``AO22x1_ASAP7_75t_R``   1                a two-input multiplexer
+reg    ``SDFHx1_ASAP7_75t_R``   1                a missing pipeline or state bit
+tie    ``TIELOx1_ASAP7_75t_R``  3                the cluster's inputs, 16 loads at most
+=====  =======================  ===============  =====================================================
+
+The kit has no two-input multiplexer, so the mux kind is an AND-OR cell
+whose second select comes from one of the cluster's inverters. The register
+is the scan flop that the design uses for nearly all of its registers, with
+only an inverted output like theirs.
+
+Every spare is RVT. A spare leaks for the life of every part while few are
+ever used, and at SS a cluster of RVT cells leaks about 15 nW against about
+100 nW in LVT (Liberty's mean leakage over input states), so the whole set
+costs about 2 uW instead of 15 uW. A fix on a path that needs a faster cell
+than RVT has too little slack for a metal change anyway. Gates are of drive
+1, the smallest that the flow uses (the ``xp`` sizes are barred from it).
+The inverters and the buffer are of drive 2, because they are the cells
+that drive a detour's wire. XOR2 and XNOR2 are of drive 2 because the
+drive-1 cells load each input with 1.39 fF against 0.90 fF (run
+eco-power-1).
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A fix that takes a spare at a distance D from the logic it changes adds
+about 2D of wire, to the spare and back, mostly on M2 and M3. At SS an RVT
+NAND2 of drive 1 adds 6.4 ps for each fF of load (Liberty, 20 ps input
+slew), and the platform gives M2 and M3 0.169 fF and 41 ohm per um on
+average. The detour then costs, in ps with D in um::
+
+  t = 6.4 x 0.169 x 2D + 0.5 x 0.041 x 0.169 x (2D)^2 = 2.18 D + 0.014 D^2
+
+The budget for it is 5% of the period, 47 ps, about one and a half gate
+delays of a drive-1 cell at SS. A path with less slack than the fix's gate
+and this wire needs a change of the base layers anyway. The budget gives a
+reach of D = 19.3 um: no logic cell may be further than 19.3 um (Manhattan,
+centre to centre) from a spare of each kind.
+
+Clusters stand on a square grid. A point is never more than one pitch from
+the nearest grid node (half a pitch in each direction), and a cluster's
+cells spread up to 3 um from their node, so the pitch is 19.3 - 3 = 16.3
+um, rounded down to 16.2 um, 60 rows. The grid is centred on the core, 13
+by 8 nodes. Where the logic is densest, more changes are likely and the
+critical paths lie, so every tile of the grid whose logic density is above
+the core's mean (58.6% of its free area) gets a centre node as well, which
+halves the worst distance there to 8.1 um plus the spread. That gives 52 of
+the 84 tiles, in the lane and setup bands and the decoder. The layout
+picture marks every cluster.
+
+Nodes keep out of the macros with their 2 um halos, of a 5 um strip in
+front of each macro's pin edge, where the hold buffers of the SRAM inputs
+stand, and of a 5 um strip along each core edge with ports. A node in a
+keep-out moves to the nearest free point, or is dropped if that is more
+than half a pitch away (ten nodes over the SRAMs). The result is:
+
+==============================  ===================================
+clusters                        146 (94 on the grid, 52 centres)
+spare cells                     2,190, 15 to a cluster
+tie cells                       438, 3 to a cluster
+area of spares and ties         293.8 um2, 2.66% of the logic area
+largest distance to a spare     16.7 um (oai22), bound 19.3 um
+==============================  ===================================
+
+Ties and registers
+~~~~~~~~~~~~~~~~~~
+
+Each of the cluster's 37 inputs goes to one of its three TIELO cells, no
+more than 16 to one, so that no repair step sees a fanout above the flow's
+limit, and no input goes straight to a rail. The outputs stay open. The
+spare register has its clock, scan input and scan enable tied low, so it
+is on no scan chain and off the clock tree, and the scan check of the
+floorplan leaves spares out of its counts. A fix that uses it joins its
+clock pin to the nearest leaf net of the clock tree. That adds about 0.6 fF
+and the wire to one leaf, which delays the registers on that leaf by a
+fraction of a picosecond, so the fix has to time hold and skew on that leaf
+again. The register then stays off the scan chains, and its faults are not
+tested by scan.
+
+Names and marking
+~~~~~~~~~~~~~~~~~
+
+=================================  ==========================================
+object                             name
+=================================  ==========================================
+spare                              ``spare_c<cluster>_<kind>_<index>``
+tie cell                           ``spare_c<cluster>_tie_<index>``
+tie net                            ``spare_c<cluster>_low_<index>``
+=================================  ==========================================
+
+Clusters are numbered from 000 in the order of the grid. The spares, the
+tie cells and the tie nets are marked dont_touch in the database, so that no
+repair step removes or resizes them, and the cells are placed as FIXED, so
+that no placement step moves them.
+
+The ECO
+~~~~~~~
+
+``make eco-spare`` first checks that ``build/dmt_power/final.def`` is
+release 1.1's (sha256 d421e31b...), keeps a copy as
+``build/dmt_spare/start.def`` for the frozen check of sign-off, and runs in
+``build/dmt_spare/`` on 8 threads. For each cluster it takes out whole runs
+of abutting fill and decap cells, nearest first, until they hold twice the
+cluster's width and one run holds its widest cell. It then creates the
+cluster's cells at the node, ties their inputs, and lets the detailed
+placer put them on the freed sites while every other cell is locked. The
+stage stops if any cell of release 1.1 has moved. The tie nets are routed
+by the router's incremental global and detailed routing, the rows are
+filled again, and the result is extracted and timed in both modes.
+``make check-spares`` judges the result (Checks).
+
 Hand-off views
 --------------
 
