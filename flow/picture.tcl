@@ -51,8 +51,27 @@ proc take_picture {} {
     if {[[$inst getMaster] getType] eq "BLOCK"} { gui::selection_add_inst [$inst getName] }
   }
 
-  # write the legend east of the die
+  # mark each spare cluster at the centre of its cells
   set dbu [$block getDefUnits]
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(c[0-9]+)_} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    dict lappend clusters $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  dict for {cluster points} $clusters {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    set count [llength $points]
+    gui::add_label [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}] "\u25c6" "center" white 9
+  }
+  puts "picture: [dict size $clusters] spare clusters marked"
+
+  # write the legend east of the die
   set die [$block getDieArea]
   set width [expr {double([$die xMax]) / $dbu}]
   set height [expr {double([$die yMax]) / $dbu}]
@@ -64,6 +83,10 @@ proc take_picture {} {
     gui::add_label $x $y "\u25a0" "left center" [lindex $colour 1] 14
     gui::add_label [expr {$x + 0.11 * $margin}] $y [string range $unit 2 end] "left center" white 14
     set y [expr {$y - $step}]
+  }
+  if {[dict size $clusters]} {
+    gui::add_label $x $y "\u25c6" "left center" white 14
+    gui::add_label [expr {$x + 0.11 * $margin}] $y "spare cluster" "left center" white 14
   }
 
   save_image -area [list 0 0 [expr {$width + $margin}] $height] -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
