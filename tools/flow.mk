@@ -230,7 +230,44 @@ $(POWER_STAMP)/eco_power.done: $(POWER_STAMP)/eco_power.hash
 	@grep -E "^final:|Percentage drop|Worstcase IR drop" $(POWER_BUILD)/final_report.log
 	sha256sum $(POWER_BUILD)/final.def > $@
 
-# hand-off views of the power recovery ECO's layout: GDS, abstract, Liberty and parasitics at SS
+# Spare-cell ECO on release 1.1's routed database, in a build folder of its own. The stage refuses
+# any other database, keeps a copy of it as the start of the frozen check, and writes the final DEF,
+# netlist and merged GDS with the spares, then their final timing report.
+include flow/spare.mk
+SPARE_BUILD   ?= build/dmt_spare
+SPARE_ABS     := $(abspath $(SPARE_BUILD))
+SPARE_STAMP   := $(SPARE_BUILD)/stamps
+SPARE_RESULTS := $(SPARE_ABS)/flow/results/asap7/dmt/base
+RELEASE_1_1_DEF_SHA256 = d421e31bf1a610e43b28233bf9d6404c7a0f030ef406562da5b81baa271814ef
+ORFS_SPARE = $(ORFS) DMT_BUILD=$(SPARE_ABS) DMT_REPORTS=$(SPARE_ABS)/reports
+SPARE_INPUTS = $(POWER_STAMP)/eco_power.done flow/config.mk flow/spare.mk flow/eco_common.tcl flow/eco_spare.tcl \
+  flow/repair_limits.tcl flow/report_final.tcl constraints/shift.sdc tools/repair_options.tcl
+.PHONY: eco-spare
+eco-spare: $(SPARE_STAMP)/eco_spare.done
+$(SPARE_STAMP)/eco_spare.hash: FORCE $(POWER_STAMP)/eco_power.done
+	@mkdir -p $(SPARE_STAMP)
+	$(call stage_hash,$(SPARE_INPUTS))
+$(SPARE_STAMP)/eco_spare.done: $(SPARE_STAMP)/eco_spare.hash
+	@rm -f $@
+	@echo "$(RELEASE_1_1_DEF_SHA256)  $(POWER_BUILD)/final.def" | sha256sum --check --status || \
+	  { echo "eco-spare: FAIL $(POWER_BUILD)/final.def is not release 1.1's routed layout"; exit 1; }
+	@echo "eco-spare: $(POWER_BUILD)/final.def is release 1.1's routed layout (sha256 $(RELEASE_1_1_DEF_SHA256))"
+	@rm -rf $(SPARE_ABS)/flow $(SPARE_ABS)/reports && mkdir -p $(SPARE_RESULTS) $(SPARE_ABS)/reports
+	cp $(POWER_BUILD)/final.def $(SPARE_BUILD)/start.def
+	@$(call timed,$(ORFS_SPARE) run RUN_SCRIPT=$(abspath flow/eco_spare.tcl) RUN_LOG_NAME_STEM=7_spare \
+	  DMT_SPARE_FROM=$(POWER_RESULTS)/6_final.odb > $(SPARE_BUILD)/eco_spare.log 2>&1,spare eco)
+	@grep -E "^eco-spare:" $(SPARE_BUILD)/eco_spare.log | grep -v "eco-spare: cluster " || true
+	@$(call timed,$(ORFS_SPARE) do-6_report do-gds > $(SPARE_BUILD)/final.log 2>&1,spare final files)
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc
+	cp $(SPARE_RESULTS)/6_final.def $(SPARE_BUILD)/final.def
+	cp $(SPARE_RESULTS)/6_final.gds $(SPARE_BUILD)/final.gds
+	cp $(SPARE_RESULTS)/6_final.v $(SPARE_BUILD)/final.v
+	@$(call timed,$(ORFS_SPARE) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final \
+	  > $(SPARE_BUILD)/final_report.log 2>&1,spare final timing)
+	@grep -E "^final:|Percentage drop|Worstcase IR drop" $(SPARE_BUILD)/final_report.log
+	sha256sum $(SPARE_BUILD)/final.def > $@
+
+# hand-off views of the spare-cell ECO's layout: GDS, abstract, Liberty and parasitics at SS
 # and at FF, netlist and constraints.
 # laypnr's own extraction gave 6.6 ps less setup slack at SS than the sign-off extraction, and
 # openroad's gives the same slack, so openroad writes the parasitics, once: the kit has one set of rules.
@@ -241,22 +278,22 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 # through a clock gate held open by scan_en and keeps the gates' enable checks; sta does neither.
 export VIEWS_TIMER = $(LAYPNR) -no_splash -exit
 VIEWS_RUN = taskset -c $(FLOW_CPUS) $(LAYPNR) -no_splash -exit flow/views.tcl
-views: $(POWER_STAMP)/eco_power.done
+views: $(SPARE_STAMP)/eco_spare.done
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
-	cp $(POWER_BUILD)/final.gds $(VIEWS_DIR)/dmt.gds
-	cp $(POWER_BUILD)/final.v $(VIEWS_DIR)/dmt.v
+	cp $(SPARE_BUILD)/final.gds $(VIEWS_DIR)/dmt.gds
+	cp $(SPARE_BUILD)/final.v $(VIEWS_DIR)/dmt.v
 	grep -v "^set_driving_cell" $(DMT_SDC) > $(VIEWS_WORK)/func_models.sdc
-	VIEWS_CORNER=SS VIEWS_EXTRACT=1 VIEWS_DEF=$(POWER_BUILD)/final.def VIEWS_DIR=$(VIEWS_DIR) \
+	VIEWS_CORNER=SS VIEWS_EXTRACT=1 VIEWS_DEF=$(SPARE_BUILD)/final.def VIEWS_DIR=$(VIEWS_DIR) \
 	  taskset -c $(FLOW_CPUS) $(OPENROAD) -exit -no_init -no_splash flow/views.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
 	  || { tail -5 $(VIEWS_WORK)/spef.log; exit 1; }
 	cp $(VIEWS_DIR)/dmt_SS.spef $(VIEWS_DIR)/dmt_FF.spef
-	VIEWS_CORNER=SS VIEWS_LEF=1 VIEWS_DEF=$(POWER_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
+	VIEWS_CORNER=SS VIEWS_LEF=1 VIEWS_DEF=$(SPARE_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/SS.log 2>&1 || { tail -5 $(VIEWS_WORK)/SS.log; exit 1; }
-	VIEWS_CORNER=FF VIEWS_DEF=$(POWER_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
+	VIEWS_CORNER=FF VIEWS_DEF=$(SPARE_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/FF.log 2>&1 || { tail -5 $(VIEWS_WORK)/FF.log; exit 1; }
-	VIEWS_CORNER=SS VIEWS_DEF=$(POWER_BUILD)/final.def VIEWS_SDC=$(DMT_SDC) VIEWS_WRITE_SDC=dmt_func.sdc \
+	VIEWS_CORNER=SS VIEWS_DEF=$(SPARE_BUILD)/final.def VIEWS_SDC=$(DMT_SDC) VIEWS_WRITE_SDC=dmt_func.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/func_sdc.log 2>&1 || { tail -5 $(VIEWS_WORK)/func_sdc.log; exit 1; }
-	VIEWS_CORNER=SS VIEWS_DEF=$(POWER_BUILD)/final.def VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=dmt_shift.sdc \
+	VIEWS_CORNER=SS VIEWS_DEF=$(SPARE_BUILD)/final.def VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=dmt_shift.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/shift_sdc.log 2>&1 || { tail -5 $(VIEWS_WORK)/shift_sdc.log; exit 1; }
 	@grep -h "^views: wrote" $(VIEWS_WORK)/*.log
 	@for view in dmt.gds dmt.lef dmt.v dmt_SS.lib dmt_FF.lib dmt_SS.spef dmt_FF.spef dmt_func.sdc dmt_shift.sdc; do \
@@ -265,8 +302,47 @@ views: $(POWER_STAMP)/eco_power.done
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(VIEWS_DIR)
 
 # a small picture of the layout, from the final DEF where there is one
-PICTURE_DEF = $(firstword $(wildcard $(POWER_BUILD)/final.def $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
+PICTURE_DEF = $(firstword $(wildcard $(SPARE_BUILD)/final.def $(POWER_BUILD)/final.def $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
 picture:
 	@test -f $(PICTURE_DEF) || { echo "picture: no layout in $(DMT_BUILD)"; exit 1; }
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=800 \
 	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
+
+# Trial of a metal-only fix on release 1.2's routed layout, in a build folder of its own: a spare
+# inverter pair is put into a net with ample slack and routed without refilling the rows, and a
+# sign-off configuration of its own holds the base layers to the release. Nothing of it goes
+# into the release.
+SPARE_TRIAL_BUILD   ?= build/spare_trial
+SPARE_TRIAL_ABS     := $(abspath $(SPARE_TRIAL_BUILD))
+SPARE_TRIAL_RESULTS := $(SPARE_TRIAL_ABS)/flow/results/asap7/dmt/base
+SPARE_TRIAL_CONFIG   = $(SPARE_TRIAL_BUILD)/dmt_spare_trial.toml
+SPARE_TRIAL_SIGNOFF ?= build/signoff_spare_trial
+ORFS_SPARE_TRIAL = $(ORFS) DMT_BUILD=$(SPARE_TRIAL_ABS) DMT_REPORTS=$(SPARE_TRIAL_ABS)/reports
+.PHONY: spare-trial
+spare-trial: $(SPARE_STAMP)/eco_spare.done
+	@rm -rf $(SPARE_TRIAL_ABS) && mkdir -p $(SPARE_TRIAL_RESULTS) $(SPARE_TRIAL_ABS)/reports
+	@$(call timed,$(ORFS_SPARE_TRIAL) run RUN_SCRIPT=$(abspath flow/spare_trial.tcl) RUN_LOG_NAME_STEM=7_trial \
+	  DMT_TRIAL_FROM=$(SPARE_RESULTS)/6_final.odb > $(SPARE_TRIAL_BUILD)/spare_trial.log 2>&1,spare trial)
+	@grep -E "^spare-trial:" $(SPARE_TRIAL_BUILD)/spare_trial.log
+	@$(call timed,$(ORFS_SPARE_TRIAL) do-6_report do-gds > $(SPARE_TRIAL_BUILD)/final.log 2>&1,spare trial final files)
+	cp $(SPARE_TRIAL_RESULTS)/6_1_fill.sdc $(SPARE_TRIAL_RESULTS)/6_final.sdc
+	cp $(SPARE_TRIAL_RESULTS)/6_final.def $(SPARE_TRIAL_BUILD)/final.def
+	cp $(SPARE_TRIAL_RESULTS)/6_final.gds $(SPARE_TRIAL_BUILD)/final.gds
+	cp $(SPARE_TRIAL_RESULTS)/6_final.v $(SPARE_TRIAL_BUILD)/final.v
+	@printf '%s\n' \
+	  '# dmt-spare-trial: sign-off configuration of the spare inverter pair trial, written by make spare-trial' \
+	  'include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml"]' \
+	  'name = "dmt-spare-trial"' \
+	  'design = "design.json"' \
+	  '' \
+	  '[files]' \
+	  'synth = "$(DMT_BUILD)/synth.v"' \
+	  'def = "$(SPARE_TRIAL_BUILD)/final.def"' \
+	  'gds = "$(SPARE_TRIAL_BUILD)/final.gds"' \
+	  '' \
+	  '# Logic allows an inverter pair, and base_layers holds the cells and fill of release 1.2.' \
+	  '[frozen]' \
+	  'start = "$(SPARE_BUILD)/final.def"' \
+	  'keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement", "base_layers"]' \
+	  > $(SPARE_TRIAL_CONFIG)
+	$(SIGNOFF) run $(SPARE_TRIAL_CONFIG) --only frozen,slack -j $(SIGNOFF_CORES) --out $(SPARE_TRIAL_SIGNOFF)
