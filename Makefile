@@ -2,13 +2,16 @@
 
 SIGNOFF_CONFIG ?= signoff/dmt.toml
 POWER_CONFIG   ?= signoff/dmt_power.toml
+SPARE_CONFIG   ?= signoff/dmt_spare.toml
 POWER_BUILD    ?= build/dmt_power
+SPARE_BUILD    ?= build/dmt_spare
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 
-.PHONY: all bench coverage model ci signoff check-routed fanout-routed gated-reset check-views proofs check-power
+.PHONY: all bench coverage model ci signoff signoff-all check-releases check-layout check-power check-spare-layout check-spares \
+  check-routed fanout-routed gated-reset check-views proofs
 
-all: final eco-power
+all: final eco-power eco-spare
 
 # testbench on the RTL, with the lock and design checks ahead of it
 bench:
@@ -22,12 +25,13 @@ coverage:
 model:
 	python3 model/test_model.py
 
-# what every landing runs: the bench, the configuration of the power recovery
-# ECO read, the levels set, the mixed set from random start states, the flow
+# what every landing runs: the bench, the configurations of the two ECOs
+# read, the levels set, the mixed set from random start states, the flow
 # through global placement, the reset reach, equivalence of the placed
 # netlist, the early constraint checks and the floorplan check
 ci: bench coverage model
 	signoff validate $(POWER_CONFIG)
+	signoff validate $(SPARE_CONFIG)
 	$(MAKE) levels
 	$(MAKE) random-start
 	$(MAKE) place
@@ -41,31 +45,85 @@ ci: bench coverage model
 proofs:
 	PROOF_CPUS=$(FLOW_CPUS) formal/run_proofs.sh
 
-# The whole sign-off run and the own checks on release 1.0's layout, then the power recovery
-# ECO on it with its own sign-off run and the own checks that read a layout
-# (SIGNOFF_FLAGS=--record keeps the figures of both).
+# Release 1.2: the layouts of releases 1.0 and 1.1 built again and held to their releases' sha256,
+# the spares added, then the whole sign-off run of the spare-cell ECO with the own checks on its
+# layout and those on the RTL and netlist (SIGNOFF_FLAGS=--record keeps its figures).
+RTL_CHECKS = gated-reset levels four-state proofs
 signoff:
-	$(MAKE) final
+	$(MAKE) eco-spare
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for check in check-routed fanout-routed gated-reset levels four-state scan-shift slvt clock-check proofs; do \
+	$(MAKE) check-releases || status=1; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-spare-layout || status=1; \
+	for check in $(RTL_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) eco-power || status=1; \
-	signoff run $(POWER_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-power || status=1; \
 	exit $$status
 
-# the own checks that read a layout, on the power recovery ECO's layout
-POWER_SIGNOFF = build/signoff/dmt-power
-check-power:
+# all three releases signed off, each with the own checks on its layout
+signoff-all:
+	$(MAKE) eco-spare
 	status=0; \
-	for check in check-routed fanout-routed scan-shift slvt clock-check; do \
-	  $(MAKE) $$check LAYOUT_BUILD=$(POWER_BUILD) CHECKS_BUILD=build/checks_power \
-	    SCAN_NETLIST=$(POWER_BUILD)/final.v SLVT_DESIGN=$(POWER_BUILD)/final.def \
-	    CLOCK_DESIGN=$(POWER_SIGNOFF)/layout/final.v CLOCK_SPEF=$(POWER_SIGNOFF)/parasitics/SS.spef || status=1; \
+	$(MAKE) check-releases || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-layout || status=1; \
+	signoff run $(POWER_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-power || status=1; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-spare-layout || status=1; \
+	for check in $(RTL_CHECKS); do \
+	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# the routed layouts of releases 1.0 and 1.1, byte for byte
+check-releases:
+	echo "$(RELEASE_1_0_DEF_SHA256)  $(DMT_BUILD)/final.def" | sha256sum --check
+	echo "$(RELEASE_1_1_DEF_SHA256)  $(POWER_BUILD)/final.def" | sha256sum --check
+
+# the own checks that read a layout, on the one in LAYOUT_BUILD with the sign-off run in LAYOUT_SIGNOFF
+LAYOUT_CHECKS  ?= build/checks
+LAYOUT_SIGNOFF ?= build/signoff/dmt
+check-layout:
+	status=0; \
+	for check in check-routed fanout-routed scan-shift slvt clock-check; do \
+	  $(MAKE) $$check LAYOUT_BUILD=$(LAYOUT_BUILD) CHECKS_BUILD=$(LAYOUT_CHECKS) \
+	    SCAN_NETLIST=$(LAYOUT_BUILD)/final.v SLVT_DESIGN=$(LAYOUT_BUILD)/final.def \
+	    CLOCK_DESIGN=$(LAYOUT_SIGNOFF)/layout/final.v CLOCK_SPEF=$(LAYOUT_SIGNOFF)/parasitics/SS.spef || status=1; \
+	done; \
+	exit $$status
+
+check-power:
+	$(MAKE) check-layout LAYOUT_BUILD=$(POWER_BUILD) LAYOUT_CHECKS=build/checks_power LAYOUT_SIGNOFF=build/signoff/dmt-power
+
+check-spare-layout:
+	status=0; \
+	$(MAKE) check-layout LAYOUT_BUILD=$(SPARE_BUILD) LAYOUT_CHECKS=build/checks_spare \
+	  LAYOUT_SIGNOFF=build/signoff/dmt-spare || status=1; \
+	$(MAKE) check-spares SPARE_LAYOUT_DEF=$(SPARE_BUILD)/final.def || status=1; \
+	exit $$status
+
+# the spare cells of the spare-cell ECO, after the check has rejected a layout with five faults
+SPARE_LAYOUT_DEF ?= $(SPARE_BUILD)/final.def
+SPARE_BAD = build/checks_spare/bad
+check-spares:
+	@test -f $(SPARE_LAYOUT_DEF) || { echo "spares: FAIL no spare layout $(SPARE_LAYOUT_DEF)"; exit 1; }
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@SPARE_GOOD_DEF=$(SPARE_LAYOUT_DEF) SPARE_BAD_DEF=$(SPARE_BAD)/spare_bad.def \
+	  openroad -exit -no_init -no_splash tests/cases/spare_bad_layout.tcl > $(SPARE_BAD)/plant.log 2>&1 || \
+	  { cat $(SPARE_BAD)/plant.log; echo "check-spares: FAILED, the bad layout was not written"; exit 1; }
+	@grep "^spare-bad:" $(SPARE_BAD)/plant.log
+	@SPARE_DEF=$(SPARE_BAD)/spare_bad.def openroad -exit -no_init -no_splash scripts/check_spares.tcl \
+	  > $(SPARE_BAD)/check.log 2>&1 && \
+	  { cat $(SPARE_BAD)/check.log; echo "check-spares: FAILED, the check passed the bad layout"; exit 1; }; \
+	  for finding in "spare_c[0-9]*_[a-z0-9]*_[0-9]* input [A-Z0-9]* has no net" \
+	    "spare_c[0-9]*_[a-z0-9]*_[0-9]* output [A-Z0-9]* drives net" "spare_c[0-9]*_reg_[0-9]* CLK is on the clock tree" \
+	    "spare_c[0-9]*_reg_[0-9]* SI is on a scan chain" "reach of xor2 is .* above the bound" "[0-9][0-9]* findings$$"; do \
+	    grep -q "^spares: FAIL $$finding" $(SPARE_BAD)/check.log || \
+	      { cat $(SPARE_BAD)/check.log; echo "check-spares: FAILED, the bad layout was not rejected for '$$finding'"; exit 1; }; \
+	  done; \
+	  echo "check-spares: the bad layout in $(SPARE_BAD) was rejected for all five faults, as it must be"
+	SPARE_DEF=$(SPARE_LAYOUT_DEF) openroad -exit -no_init -no_splash scripts/check_spares.tcl
 
 # the floorplan and scan check again, on the routed design
 LAYOUT_BUILD ?= build/dmt
@@ -94,11 +152,11 @@ gated-reset:
 	  fi
 	python3 scripts/check_gated_reset.py build/dmt/synth.v --models tests/models/fakeram7_128x64.v tests/models/fakeram_256x128.v
 
-# sign-off slack by mode and corner on the power recovery ECO's layout, which the views are
-# held to; after a whole run, VIEWS_SLACK=build/signoff/dmt-power takes its report instead
+# sign-off slack by mode and corner on the spare-cell ECO's layout, which the views are
+# held to; after a whole run, VIEWS_SLACK=build/signoff/dmt-spare takes its report instead
 VIEWS_SLACK ?= build/signoff_slack
-$(VIEWS_SLACK)/report.json: $(POWER_BUILD)/final.def
-	signoff run $(POWER_CONFIG) --only slack -j $(SIGNOFF_CORES) --out $(VIEWS_SLACK)
+$(VIEWS_SLACK)/report.json: $(SPARE_BUILD)/final.def
+	signoff run $(SPARE_CONFIG) --only slack -j $(SIGNOFF_CORES) --out $(VIEWS_SLACK)
 
 # the hand-off views read back, after the check has rejected an abstract with four faults
 PYTHON_EXE ?= python3
@@ -117,7 +175,7 @@ check-views: $(VIEWS_SLACK)/report.json
 	  done; \
 	  echo "check-views: the bad abstract in $(VIEWS_BAD) was rejected for all four faults, as it must be"
 	taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --signoff $(VIEWS_SLACK)/report.json \
-	  --layout $(POWER_BUILD)/final.def
+	  --layout $(SPARE_BUILD)/final.def
 
 include tools/flow.mk
 include tools/checks.mk

@@ -8,8 +8,9 @@ insertion delay and skew, and the lane-register fanout on the routed
 design. More checks follow the design rules: every register with a reset
 must be clocked during the reset, every triple of edge levels must give the
 model's micro-triangles on the RTL, the bench must pass from random start
-states, the branches removed as unreachable stay proved so, and the
-hand-off views must read back. Each has a
+states, the branches removed as unreachable stay proved so, the spare
+cells must be tied, free and within reach, and the hand-off views must read
+back. Each has a
 script of its own and a make target, defined in ``tools/checks.mk`` or in
 the ``Makefile``. You run them from the project root:
 
@@ -24,6 +25,7 @@ the ``Makefile``. You run them from the project root:
    make levels
    make random-start
    make proofs
+   make check-spares
    make check-views
 
 Every check prints its progress as it runs and ends on a verdict. It exits
@@ -51,6 +53,10 @@ random-start   RTL, ``tests/cases/mixed.*``             run ``mixed`` passes fro
                                                         states 1 to 3 in the four-state simulator
 proofs         RTL (``formal/``)                        each proof passes, reaches its cover, and
                                                         fails on its changed copy of the RTL
+check-spares   spare-cell layout (``build/dmt_spare/    every spare input tied in its cluster, no
+               final.def``), ``flow/spare.mk``          output connected, no spare register on a chain
+                                                        or the clock tree, every logic cell within
+                                                        19.3 um of a spare of each kind
 check-views    ``build/views``, sign-off slack report   every view reads back and keeps the pin plan,
                                                         the die and the sign-off slack (Integration)
 =============  =======================================  ===========================================
@@ -59,13 +65,16 @@ You can point a check at another input with a make variable, for example
 ``make slvt SLVT_DESIGN=build/dmt/place.def`` or ``make scan-shift
 SCAN_NETLIST=...``.
 
-``make signoff`` runs every check on release 1.0's layout, and then ``make
-check-power`` runs the five that read a layout (``check-routed``,
-``fanout-routed``, ``scan-shift``, ``slvt`` and ``clock-check``) on the
-layout of the power recovery ECO (``build/dmt_power/``, Floorplan, section
-Power recovery ECO), with its logs in ``build/checks_power/``. The clock
-check then reads the ECO's sign-off extraction. The other checks read the
-RTL or the synthesized netlist, which the ECO leaves as they are.
+``make signoff`` runs the checks that read the RTL or the synthesized
+netlist (``gated-reset``, ``levels``, ``four-state`` and ``proofs``) and,
+on the layout of release 1.2 (``build/dmt_spare/``, Floorplan, section
+Spare cells), the five that read a layout (``check-routed``,
+``fanout-routed``, ``scan-shift``, ``slvt`` and ``clock-check``) with
+``check-spares``, its logs in ``build/checks_spare/``. The clock check
+then reads that layout's sign-off extraction. ``make signoff-all`` also
+runs the five on release 1.0's layout and, as ``make check-power``, on
+release 1.1's (``build/dmt_power/``, logs in ``build/checks_power/``). The
+ECOs leave the RTL and the synthesized netlist as they are.
 
 The placement stage also reports the lane-register fanout of the first
 global placement, before cloning. That report records the count that
@@ -192,6 +201,35 @@ triangle for each of the 215 triples of edge levels with a largest level of
 1 to 5, and the run compares every micro-triangle with the model bit for bit
 as the other runs do (Verification). It passes on ``BENCH PASS``.
 
+Spare cells
+-----------
+
+``scripts/check_spares.tcl`` is OpenROAD Tcl. It reads the routed DEF and
+the settings in ``flow/spare.mk``, finds the spares and tie cells by their
+names (Floorplan, section Spare cells) and fails where
+
+- a spare input is not on a tie net of its own cluster, a tie net has more
+  than 16 loads or a load other than a spare of its cluster, or an input
+  goes straight to a rail,
+- a spare output is on a net with any other pin,
+- a spare register's clock is on a clock net, or its scan input, scan
+  enable or output shares a net with a scan flop of the design or a scan
+  port,
+- a cluster misses part of its mix, a spare has another cell than its
+  kind's, or a spare or tie cell is not placed as FIXED,
+- the largest Manhattan distance from a logic cell's centre to the nearest
+  spare of some kind is above the reach of 19.3 um.
+
+A logic cell is every placed standard cell other than the spares, their
+ties, fill, decap and taps. The check prints, for every kind, its cell, its
+count, the clusters that hold it and its largest distance with the logic
+cell where it occurs, and ends on ``spares: PASS`` or on ``spares: FAIL``
+with the number of findings. dont_touch is not written into a DEF, so the
+check cannot see it.
+
+The floorplan and scan check leaves the spare registers out of its counts
+of scan flops and scan enables, and prints how many it left out.
+
 Seen to fail
 ------------
 
@@ -221,4 +259,9 @@ proofs         RTL copies with each proof's guard weakened                 each 
                                                                            these every time
 check-views    ``tests/cases/views_bad_lef.py``: abstract of class          all four faults found; ``make check-views``
                ``CORE``, 125 um high, ``clk`` on M5, ``vtx0_valid`` west   runs this first every time
+check-spares   ``tests/cases/spare_bad_layout.tcl``: release 1.2's layout  all five faults found, 59 findings; ``make
+               with one spare input untied, one spare output on a logic    check-spares`` runs this first every time
+               net, a spare register's clock on a clock leaf net, another
+               one's scan input on a chain, and no xor2 spare in the
+               western third of the core
 =============  ==========================================================  ============================================

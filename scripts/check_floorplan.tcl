@@ -451,11 +451,34 @@ if {$high} {
   pass "no signal wire above M7"
 }
 
+# Leave the spare registers out of the scan counts. They stand off the chains by design, and
+# check-spares judges them.
+set spare_file [file join $root flow spare.mk]
+set spare_prefix ""
+if {[file readable $spare_file]} {
+  set stream [open $spare_file]
+  regexp -line {^export\s+SPARE_PREFIX\s*\??=\s*(\S+)} [read $stream] -> spare_prefix
+  close $stream
+}
+if {$spare_prefix eq ""} {
+  fail "flow/spare.mk sets no SPARE_PREFIX"
+}
+proc is_spare {inst} {
+  expr {$::spare_prefix ne "" && [string first $::spare_prefix [$inst getName]] == 0}
+}
+
 # scan chains: trace each from scan_in to scan_out
 set scan_cells 0
+set spare_registers 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_cells }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[is_spare $inst]} {
+    incr spare_registers
+  } else {
+    incr scan_cells
+  }
 }
+puts "check: info $spare_registers spare registers left out of the scan counts, judged by check-spares"
 set chains [flow_setting SCAN_CHAINS]
 set seen {}
 set lengths {}
@@ -597,7 +620,7 @@ while {[llength $frontier]} {
       incr loads
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $master]} {
+      if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $master] && ![is_spare $inst]} {
         if {$parity} { incr inverted_pins } else { incr se_pins }
       }
       if {[regexp {^(BUF|INV|HB)} $master] && [output_net $inst] ne "NULL"} {
