@@ -11,7 +11,7 @@ from a clean checkout of commit a31ee64 (``release-1.0``), with the power
 recovery ECO of the floorplan document applied to it. The release run
 ``release-1.1`` built both from a clean checkout of commit 5a35f35. Release
 1.0's layout passed its sign-off again; the ECO's passed every check of its
-own sign-off but its power goal (56.96 mW against 56.8 mW), which stays
+own sign-off but its power goal (56.965 mW in run ``release-1.1`` against 56.8 mW), which stays
 open. The run wrote the views of the ECO's layout and read them back.
 
 Changes in release 1.1
@@ -41,7 +41,7 @@ with their nets routed again. The views change with them:
   (``u_lane.component[0].u_pos_first.s1_exp[0]`` in place of
   ``u_decoder.g_beat[1].data[80]``), since the netlist names its clock pin.
 
-The block draws 56.96 mW on the workload at SS instead of 58.06 mW
+The block draws 56.965 mW on the workload at SS (run ``release-1.1``) instead of 58.06 mW
 (section Power), and its setup slack at SS is +2.9 ps instead of
 +18.8 ps, since the ECO spends slack for power.
 

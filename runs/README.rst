@@ -40,7 +40,7 @@ run                stage reached         WNS         TNS          hold    overfl
 `eco-power-3`_     power ECO, sign-off   +2.6        0            +7.3    --        0     11,031.2 um2, 56.99 mW
                    groups
 `eco-power-4`_     power ECO, routed     +0.7 flow   0            +10.1   --        0     11,012.4 um2, 57.05 mW est.
-`eco-power-5`_     power ECO, sign-off   +2.9        0            +7.5    --        0     11,031.8 um2, 56.96 mW
+`eco-power-5`_     power ECO, sign-off   +2.9        0            +7.5    --        0     11,031.8 um2, 56.965 mW
                    groups
 `release-1.1`_     release sign-off      +2.9        0            +7.5    --        0     same layout as eco-power-5,
                    with the ECO                                                           dmt-power OPEN on power

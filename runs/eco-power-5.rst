@@ -32,7 +32,7 @@ nets routed again.
 ==========================  ==============  ==============  ==============
 figure                      release 1.0     eco-power-3     eco-power-5
 ==========================  ==============  ==============  ==============
-power at the workload       58.06 mW        56.99 mW        56.96 mW
+power at the workload       58.06 mW        56.99 mW        56.965 mW
 internal                    30.55 mW        29.90 mW        29.88 mW
 switching                   7.88 mW         7.80 mW         7.80 mW
 leakage                     1.63 mW         1.30 mW         1.29 mW

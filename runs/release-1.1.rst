@@ -138,7 +138,7 @@ Figures
 =============================  ==============  ==================  ==================
 figure                         limit or goal   release 1.0         release 1.1
 =============================  ==============  ==================  ==================
-power at the workload          56.8 mW         58.06 mW            56.96 mW
+power at the workload          56.8 mW         58.06 mW            56.965 mW
 internal                       --              30.55 mW            29.88 mW
 switching                      --              7.88 mW             7.80 mW
 leakage                        1.35 mW         1.63 mW             1.29 mW
