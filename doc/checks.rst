@@ -257,11 +257,11 @@ random-start   the bench from before commit f6e6dde, whose reset pins      ``mix
                are low from time zero
 proofs         RTL copies with each proof's guard weakened                 each proof fails; ``make proofs`` runs
                                                                            these every time
-check-views    ``tests/cases/views_bad_lef.py``: abstract of class          all four faults found; ``make check-views``
+check-views    ``tests/cases/views_bad_lef.py``: abstract of class         all four faults found; ``make check-views``
                ``CORE``, 125 um high, ``clk`` on M5, ``vtx0_valid`` west   runs this first every time
-check-spares   ``tests/cases/spare_bad_layout.tcl``: release 1.2's layout  all five faults found, 59 findings; ``make
-               with one spare input untied, one spare output on a logic    check-spares`` runs this first every time
-               net, a spare register's clock on a clock leaf net, another
+check-spares   ``tests/cases/spare_bad_layout.tcl``: release 1.2's layout  all five faults found, 59 findings;
+               with one spare input untied, one spare output on a logic    ``make check-spares`` runs this first
+               net, a spare register's clock on a clock leaf net, another  every time
                one's scan input on a chain, and no xor2 spare in the
                western third of the core
 =============  ==========================================================  ============================================

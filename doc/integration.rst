@@ -6,13 +6,44 @@ cluster. This document gives what you need to place, power, clock and
 connect it. The ports and their protocols are specified in the interface
 document (Interface), and the port budgets in the clocking document (Clocks
 and resets, section Port budgets). Figures name the run that gave them.
-The layout of release 1.1 is release 1.0's, run ``final-9`` built again
-from a clean checkout of commit a31ee64 (``release-1.0``), with the power
-recovery ECO of the floorplan document applied to it. The release run
-``release-1.1`` built both from a clean checkout of commit 5a35f35. Release
-1.0's layout passed its sign-off again; the ECO's passed every check of its
-own sign-off but its power goal (56.965 mW in run ``release-1.1`` against 56.8 mW), which stays
-open. The run wrote the views of the ECO's layout and read them back.
+The layout of release 1.2 is release 1.1's routed layout with the spare
+cells of the floorplan document added (Floorplan, section Spare cells).
+Release 1.1 is release 1.0's layout, run ``final-9`` built again, with the
+power recovery ECO applied to it. The release run ``release-1.2`` built all
+three from a clean checkout, signed off release 1.2's layout, and wrote its
+views and read them back.
+
+Changes in release 1.2
+----------------------
+
+Nothing changes at the pins. The ports, the outline, the pin shapes and
+their order, the clock tree, the scan chains, the supply straps and the
+place and size of every cell of release 1.1 stay as they were, and the
+frozen check of ``signoff/dmt_spare.toml`` holds them to release 1.1's
+routed layout. The ECO adds 2,190 spare cells and 438 tie cells in 146
+clusters, on sites that held fill and decap cells, and routes their tie
+nets. The views change with them:
+
+- ``dmt.gds``, ``dmt.v`` and the two SPEF files are new, and carry the
+  spare and tie cells (``spare_c<cluster>_<kind>_<index>``) and the tie
+  nets (``spare_c<cluster>_low_<index>``). Take all of them together.
+  Keep the spares in any netlist of the cluster, since a later fix in
+  metal alone will use them.
+- ``dmt_SS.lib`` and ``dmt_FF.lib`` are written again. No spare reaches a
+  port, so the arcs stay those of release 1.1 within 1.2 ps (the latest
+  output of ``bt_ready`` at SS), where the router moved wires aside. The
+  clock's insertion delay is unchanged (section Clocks).
+- ``dmt.lef`` is the same file as in release 1.1, since the outline, the
+  pins and the obstructions are unchanged.
+- ``dmt_func.sdc`` and ``dmt_shift.sdc`` hold the same budgets, counted
+  from another reference register near the mean clock arrival
+  (``u_decoder.g_beat[0].data[45]`` in place of
+  ``u_lane.component[0].u_pos_first.s1_exp[0]``).
+
+The spares leak 2.8 uW at SS, and the block draws 56.971 mW on the workload
+instead of 56.965 mW (section Power). A later fix that uses the spares
+changes the metal of the macro, so every one of the twelve copies gets it,
+and the views are delivered again.
 
 Changes in release 1.1
 ----------------------
@@ -50,7 +81,7 @@ Views
 
 ``make views`` writes the hand-off views from the routed database into
 ``build/views/`` and then runs ``make check-views``, which reads every view
-back and holds it to the plan (run ``release-1.1``). The abstract is read
+back and holds it to the plan (run ``release-1.2``). The abstract is read
 in openroad, the GDS in KLayout and the models in OpenSTA. The block and
 the constraints are timed in the router's timer, since OpenSTA drops the
 checks of the clock gates (section Views).
@@ -76,14 +107,14 @@ from the functional constraints without the port driving cell, so that the
 driver is not counted into every arc. The two SDC files name only the
 netlist's own ports, pins and cells and the kit's libraries, and source no
 other file. Read on ``dmt.v`` and the SPEF of the corner, they give the
-sign-off slack of both modes at SS and FF within 1.9 ps (``release-1.1``):
+sign-off slack of both modes at SS and FF within 4.0 ps (``release-1.2``):
 
 =============  =====  ============  =============
 mode, corner   check  views (ps)    sign-off (ps)
 =============  =====  ============  =============
-func, SS       setup  +1.0          +2.9
+func, SS       setup  +1.1          +2.8
 func, SS       hold   +18.6         +18.5
-func, FF       setup  +199.7        +200.6
+func, FF       setup  +196.4        +200.4
 func, FF       hold   +7.5          +7.5
 shift, SS      setup  +4,805.7      +4,805.7
 shift, SS      hold   +18.6         +18.5
@@ -94,7 +125,7 @@ shift, FF      hold   +7.5          +7.5
 The port budgets count from a reference register near the mean clock
 arrival. The SDC files fix the one found at SS, while sign-off finds one
 again at each corner, so port paths may differ by that register's distance
-from the mean arrival (up to 3.0 ps here). Time the SDC files in a timer
+from the mean arrival (up to 3.3 ps here). Time the SDC files in a timer
 that passes the clock through a clock gate whose test enable is held at 1.
 OpenSTA does not: in shift it leaves every register behind a gate untimed,
 and it drops the gates' enable checks.
@@ -132,7 +163,7 @@ All signal pins lie on the outline, each on its own track. Each interface
 takes the stretch of its edge given below, and the two layers of an edge
 alternate from pin to pin. Read the exact coordinates from the ``PIN``
 shapes in ``dmt.lef``, because the stretches below are those of
-``release-1.0``, unchanged in ``release-1.1``, and move with the layout. The abstract has 767 signal
+``release-1.0``, unchanged in ``release-1.1`` and ``release-1.2``, and move with the layout. The abstract has 767 signal
 pins: 195 on M4 and 195 on M6 on the west edge, 162 and 162 on the east
 edge, and 27 on M5 and 26 on M7 on the south edge.
 
@@ -164,7 +195,7 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps: 38 of
 ``VDD`` and 37 of ``VSS``, 1.2 um wide, 5.4 um apart on each net and
-alternating, from y = 2.39 to 129.64 um (``release-1.1``). Connect the
+alternating, from y = 2.39 to 129.64 um (``release-1.2``). Connect the
 cluster grid to them from above, through V9 from the Pad layer. The
 abstract blocks M9 between the straps.
 
@@ -173,15 +204,16 @@ between the block and the cluster grid, since their drops add. The block's
 share was computed with the cluster grid represented by feed points on
 every fourth strap of each net (21.6 um apart) and every 21.6 um along the
 strap, 60 points a net, whose coordinates stand under ``[power]`` in
-``signoff/dmt_common.toml`` (``release-1.1`` checks that each lies on a pin of
+``signoff/dmt_common.toml`` (``release-1.2`` checks that each lies on a pin of
 its net). With the SRAMs at 5 mW for each ``fakeram_256x128`` and 2 mW
 for each ``fakeram7_128x64``, the block drops 2.04% on ``VSS`` and 2.02%
-on ``VDD`` (12.8 mV at ``u_height_store.u_buf1_bank0``, ``release-1.1``). The
+on ``VDD`` (12.8 mV at ``u_height_store.u_buf1_bank0``, ``release-1.2``). The
 cluster grid must therefore deliver the supply to these points within
 0.96% of 0.63 V, about 6 mV. Feed the straps at this pitch or closer,
-because a sparser feed raises the block's share. The block draws 56.96 mW at SS on
-the testbench's workload, against 58.06 mW in release 1.0, and leaks
-1.29 mW of it, against 1.63 mW (``release-1.1``). The drop is that of
+because a sparser feed raises the block's share. The block draws 56.971 mW at SS
+on the testbench's workload, against 56.965 mW in release 1.1 and 58.06 mW
+in release 1.0, and leaks 1.291 mW of it, against 1.288 mW and 1.63 mW
+(``release-1.2``). The drop is that of
 release 1.0 to 0.01%, since the SRAMs, whose figures the specification
 fixes, draw most of the power and sit where the drop is largest.
 
@@ -206,14 +238,14 @@ The port budgets count from the mean clock arrival at the block's
 registers, so the front end and primitive setup must be clocked at that
 latency. Balance the cluster spine so that their port registers see the
 clock when the block's registers do, on average 282.0 ps after the edge at
-``clk`` at SS and 173.0 ps at FF, with on-chip variation (``release-1.1``).
+``clk`` at SS and 173.0 ps at FF, with on-chip variation (``release-1.2``).
 ``ring_clk`` passes eleven buffers at its pin, which bring its registers
 near the latency of ``clk``, on average 300.6 ps at SS and 169.8 ps at FF,
 and the budgets of the ring ports count from that arrival. The
 specification limits the insertion delay to 350 ps at SS, and the clock
 check measured 334.9 ps at the latest SRAM clock pin
 (``u_height_store.u_buf1_bank1``) with 5% on-chip variation and the port
-driver (``release-1.1``).
+driver (``release-1.2``).
 
 Time the block by its models with propagated clocks and the same 5%
 on-chip variation as its sign-off (``set_timing_derate -early 0.95 -late
@@ -221,19 +253,19 @@ on-chip variation as its sign-off (``set_timing_derate -early 0.95 -late
 not in their clock-to-output arcs, and only with the derate do those arcs
 give the block's own figures. Read so, each port agrees with the flat
 netlist to 0.52 ps or better when both are timed with the clock gates'
-enable checks (``release-1.1``). Measured from the edge at ``clk``, at
+enable checks (``release-1.2``). Measured from the edge at ``clk``, at
 0 ps slew and 10 fF:
 
 ==================  =====  ===============  ===============  ===============  ===============
 port                dir    SS setup or      SS hold or       FF setup or      FF hold or
                            latest out (ps)  earliest out     latest out       earliest out
 ==================  =====  ===============  ===============  ===============  ===============
-``bt_valid``        in     175.8            206.8            60.4             136.4
-``bt_ready``        out    643.7            454.5            357.7            252.9
-``cb_valid``        in     94.2             198.9            24.0             133.5
-``cb_ready``        out    642.8            452.9            351.2            254.3
+``bt_valid``        in     175.9            206.7            60.4             136.4
+``bt_ready``        out    644.9            454.6            358.4            252.9
+``cb_valid``        in     94.2             198.9            24.1             133.5
+``cb_ready``        out    642.7            452.9            351.2            254.3
 ``vtx0_valid``      out    486.0            417.3            268.1            234.3
-``tri0_valid``      out    481.7            409.9            265.4            231.1
+``tri0_valid``      out    481.8            410.0            265.4            231.1
 ``vtx0_credit``     in     -127.0           209.4            -92.1            140.5
 ``ring_in_valid``   in     -93.6            215.6            -65.1            132.0
 ``ring_out_valid``  out    499.2            425.1            260.5            226.6
@@ -311,7 +343,7 @@ chain    flops   clocks                                       output
 
 The lengths and polarities are those of the released layout, as traced by
 ``scripts/scan_chains.py`` and shifted through every chain by ``make
-scan-shift`` (``SCAN PASS`` in ``release-1.1``). The layout's own scan
+scan-shift`` (``SCAN PASS`` in ``release-1.2``). The layout's own scan
 report gives them again on every build. To shift, hold ``scan_en`` high, hold
 ``rst_n`` and ``ring_rst_n`` high, and run both clocks at 10 ns in phase
 from one source. The lockup latch (``scan_lockup_*``, a ``DLLx1``) keeps
@@ -319,7 +351,7 @@ chain 1 correct where it passes from ``ring_clk`` to ``clk``. In shift
 every port has 4 ns outside the block (``dmt_shift.sdc``), ``scan_in[1]``
 is timed against ``ring_clk`` and every ``scan_out`` against ``clk``. The
 shift mode signs off with 4.8 ns of setup slack and 18.5 ps of hold slack
-at SS, and 7.5 ps of hold slack at FF (``release-1.1``). The views give
+at SS, and 7.5 ps of hold slack at FF (``release-1.2``). The views give
 these figures again within the tolerance of section Views. Hold
 ``scan_en`` low in functional mode.
 
@@ -339,6 +371,6 @@ What the figures rest on
 - The kit has no antenna rules, so no antenna check was made, and no
   device-level LVS deck: LVS traces the metal to the cells' pins only. The
   DRC deck samples the die. It ran on 59 of the 294 windows in
-  ``release-1.0`` and ``release-1.1``.
+  ``release-1.0``, ``release-1.1`` and ``release-1.2``.
 - The timing models are generated by the timer from the routed block, not
   characterized by circuit simulation.

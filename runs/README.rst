@@ -11,7 +11,8 @@ utilization counts cells, taps and SRAMs against the core. From final-4 on,
 hold covers the shift mode as well. The power ECO runs start from release
 1.0's routed layout; their area is the flow's, registers and clock tree
 included, and their power is sign-off's at the workload unless marked as
-an estimate.
+an estimate. The spare-cell runs start from release 1.1's routed layout,
+and their area is the flow's as well, tie cells left out.
 
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 run                stage reached         WNS         TNS          hold    overflow  DRC   area
@@ -44,6 +45,10 @@ run                stage reached         WNS         TNS          hold    overfl
                    groups
 `release-1.1`_     release sign-off      +2.9        0            +7.5    --        0     same layout as eco-power-5,
                    with the ECO                                                           dmt-power OPEN on power
+`spare-1`_         spare-cell ECO,       +2.8        0            +7.5    --        0     11,306.4 um2, 56.971 mW,
+                   whole sign-off                                                         PASS with the record
+`spare-trial-1`_   metal fix on a copy,  +2.5        0            +7.5    --        0     same cells as spare-1,
+                   frozen and slack                                                       4 nets rerouted
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -71,6 +76,8 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _eco-power-4: eco-power-4.rst
 .. _eco-power-5: eco-power-5.rst
 .. _release-1.1: release-1.1.rst
+.. _spare-1: spare-1.rst
+.. _spare-trial-1: spare-trial-1.rst
 
 Stage times
 -----------

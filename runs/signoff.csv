@@ -35,3 +35,21 @@ dmt-power,setup_slack_ns,0.002933
 dmt-power,synth_cells,64189
 dmt-power,timed_endpoints,54458
 dmt-power,wire_length_um,437382
+dmt-spare,bench_credit_return_limit_cycles,2
+dmt-spare,bench_l4_triangle_cycles,153
+dmt-spare,bench_lane_latency_cycles,11
+dmt-spare,bench_steady_end_ns,5985.7
+dmt-spare,bench_steady_start_ns,3100.1
+dmt-spare,cell_area_um2,11329.1
+dmt-spare,core_area_um2,25875.5
+dmt-spare,die_area_um2,27378.7
+dmt-spare,excepted_endpoints,90
+dmt-spare,exceptions,9
+dmt-spare,hold_slack_ns,0.007494
+dmt-spare,max_delays_ns,0.943
+dmt-spare,period_ns,0.943
+dmt-spare,power_mw,56.9708
+dmt-spare,setup_slack_ns,0.002812
+dmt-spare,synth_cells,64189
+dmt-spare,timed_endpoints,54458
+dmt-spare,wire_length_um,439297
