@@ -49,6 +49,8 @@ run                stage reached         WNS         TNS          hold    overfl
                    whole sign-off                                                         PASS with the record
 `spare-trial-1`_   metal fix on a copy,  +2.5        0            +7.5    --        0     same cells as spare-1,
                    frozen and slack                                                       4 nets rerouted
+`release-1.2`_     release sign-off      +2.8        0            +7.5    --        0     same layout as spare-1,
+                   with the spares                                                        PASS with the record
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -78,6 +80,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _release-1.1: release-1.1.rst
 .. _spare-1: spare-1.rst
 .. _spare-trial-1: spare-trial-1.rst
+.. _release-1.2: release-1.2.rst
 
 Stage times
 -----------
