@@ -58,7 +58,9 @@ Parameters of ``dmt``:
 =============  =======  ==============================================
 parameter      default  meaning
 =============  =======  ==============================================
-``LANES``      1        vertex lanes; only 1 is built in this revision
+``LANES``      1        vertex lanes; only 1 is built, and from revision
+                        2 on any other value stops elaboration with an
+                        error
 ``CREDITS``    16       depth of each of primitive setup's four input
                         buffers, and the reset value of each credit
                         counter
@@ -421,17 +423,31 @@ is passed on unchanged.
 ==========  ======  ====  ============  =========================================
 register    addr    kind  reset value   meaning
 ==========  ======  ====  ============  =========================================
-``ID``      0x00    RO    0x444D5401    block identity and revision
+``ID``      0x00    RO    0x444D5402    block identity and revision
 ``TARGET``  0x01    RW    0x38800000    target squared micro-edge length T, FP32
                                         (2^-14)
 ``STATUS``  0x02    RO    0, bit 3 as   sticky front-end errors: [0] block
                                         format, [1] cap or micromap level out
                           below         of range, [2] invalid vertex; and
                                         [3] ``TARGET`` pending
+``CAPS``    0x03    RO    0x00004051    what this block was built with
 ==========  ======  ====  ============  =========================================
 
+==========  ======================================================
+``CAPS``    field
+==========  ======================================================
+[3:0]       vertex lanes (1)
+[7:4]       highest micromap level (5)
+[15:8]      slots of primitive setup's vertex window (64)
+[31:16]     zero
+==========  ======================================================
+
+Read the lane count in ``CAPS`` rather than assume it. ``ID`` and ``CAPS``
+are constants: they read the same during and right after either reset, and
+in the first ``ring_clk`` cycle after a ring reset ends.
+
 A write to a read-only or unused address changes nothing, and a read of an
-unused address returns zero. Status bits 0 to 2 are set in the core domain,
+unused address (0x04 to 0xFF) returns zero. Status bits 0 to 2 are set in the core domain,
 seen in the ring domain two or three ``ring_clk`` cycles later, and cleared
 only by a core reset.
 
@@ -495,6 +511,23 @@ default ``TARGET``. The core keeps working through a ring reset.
 A reset of either side while a transfer of ``TARGET`` is open leaves both
 sides idle and then starts the transfer again, so the core never holds a
 mixture of two values.
+
+Revision 2
+----------
+
+Revision 2 is the block of release 1.3. It differs from revision 1 (releases
+1.0 to 1.2) only in two ring registers, and nothing changes at the pins or in
+timing at the ports.
+
+==========  ======  ==============================  ==========================
+register    addr    revision 1                      revision 2
+==========  ======  ==============================  ==========================
+``ID``      0x00    0x444D5401                      0x444D5402
+``CAPS``    0x03    unused: reads zero              0x00004051, as above
+==========  ======  ==============================  ==========================
+
+Software that reads ``ID`` bits [7:0] can tell the two apart. The low data
+flit of a read differs in bits 0, 1, 4, 6 and 14 only.
 
 Scan
 ----

@@ -182,6 +182,17 @@ flip-flop with a reset runs on the free clock of its domain, except
 ``TARGET``, whose clock gate the ring reset opens, so a reset reaches every
 unit whether or not its clock gate is open (Clocks and resets).
 
+Revision 2
+----------
+
+Release 1.3 is revision 2 of the block. Its ring reads ``ID`` as 0x444D5402
+and has a read-only ``CAPS`` register at 0x03 (0x00004051: one vertex lane,
+micromap levels up to 5, a 64-slot vertex window), so that software reads
+what the block was built with. Nothing else changes: not the pins, the data
+path, the core's timing or its clocks (Interface, section Revision 2). The
+released RTL stays revision 1, because releases 1.0 to 1.2 are rebuilt from
+it, and revision 2 is a patch in ``eco/`` that the build applies to a copy.
+
 Unit documents
 --------------
 
@@ -200,5 +211,7 @@ The first synthesis of the full RTL counted 62,681 cells with ``LANES`` at
 1, against the estimate of about 52,000 placed cells. The revision with
 ``STATUS`` bit 3 synthesizes to 65,352 cells, and its routed design places
 78,079. A second lane would add about 38,000 cells, so ``LANES`` stays at 1,
-the value whose count lies nearest the estimate. The count by unit is in
+the value whose count lies nearest the estimate. From revision 2 the
+ring's ``CAPS`` register reports the lane count, and elaboration stops with
+an error for any other value of ``LANES``. The count by unit is in
 the run record of the first synthesis (``runs/``).

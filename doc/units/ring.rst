@@ -2,7 +2,7 @@ Ring node
 =========
 
 The ring node ``dmt_ring`` passes flits of the configuration ring, holds the
-registers ``ID``, ``TARGET`` and ``STATUS``, and hands ``TARGET`` to the core
+registers ``ID``, ``TARGET``, ``STATUS`` and ``CAPS``, and hands ``TARGET`` to the core
 through a request and acknowledge handshake. The message format, the
 register map and the outcome of each reset are given in the interface
 document (Interface, sections Register ring and Resets). This page describes
@@ -54,14 +54,33 @@ Registers
 =================  =========  ==========  ===========================================
 register           domain     reset       built as
 =================  =========  ==========  ===========================================
-``ID``             none       constant    0x444D5401, wired into the read mux
+``ID``             none       constant    0x444D5402, wired into the read mux
 ``TARGET``         ring       0x38800000  32 flip-flops behind a clock gate,
                                           enabled by a write or by the ring reset
 ``STATUS``         core       0           three sticky bits in the core domain,
                                           read through a synchronizer
 ``STATUS`` bit 3   ring       1           ``TARGET`` pending, formed from the
                                           transfer's own state
+``CAPS``           none       constant    formed from the parameter ``LANES`` and
+                                          the constants of the level cap (5) and
+                                          the vertex window (64), wired into the
+                                          read mux
 =================  =========  ==========  ===========================================
+
+``dmt`` passes ``LANES`` to the node, and the node stops elaboration with an
+error for any value other than 1, so that ``CAPS`` can never report a lane
+count that was not built.
+
+Revision 2
+----------
+
+Revision 2 changed only the read mux: ``ID`` went from 0x444D5401 to
+0x444D5402 and ``CAPS`` was added at 0x03, which revision 1 decoded as unused.
+The low data flit of a read differs from revision 1 in bits 0 and 1 at 0x00
+and in bits 0, 4, 6 and 14 at 0x03. Release 1.3 made this change in
+metal alone on release 1.2's layout, from spare gates beside the node. The
+patch list, the spares used and the proof against the resynthesized RTL are in
+the run record ``runs/metal-1.rst``.
 
 ``err_set`` pulses set the ``STATUS`` bits on ``clk``. Only a core reset
 clears them. The ring reads them through a two-flop synchronizer, so a bit
