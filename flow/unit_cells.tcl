@@ -1,12 +1,6 @@
 # Cells by unit
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_128x64.lef
-read_lef $platform/lef/fakeram_256x128.lef
+source [file join [file dirname [info script]] read_lefs.tcl]
 read_verilog $::env(UNIT_NETLIST)
 link_design dmt
 set block [ord::get_db_block]

@@ -6,12 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 puts "views: $corner from $::env(VIEWS_DEF)"
 
 # read the final layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_128x64.lef
-read_lef $platform/lef/fakeram_256x128.lef
+source [file join [file dirname [info script]] read_lefs.tcl]
 read_def $::env(VIEWS_DEF)
 
 # The technology LEF gives the cuts no resistance, so take the platform's via values

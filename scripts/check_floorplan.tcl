@@ -153,13 +153,7 @@ set halo_x [flow_setting MACRO_ROWS_HALO_X]
 set stack_gap [flow_setting MACRO_STACK_GAP_UM]
 set halo_y [flow_setting MACRO_ROWS_HALO_Y]
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_128x64.lef
-read_lef $platform/lef/fakeram_256x128.lef
+source [file join [file dirname [info script]] .. flow read_lefs.tcl]
 read_def $def
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -140,13 +140,7 @@ if {![llength $clock_ports]} {
   give_up "constraints/func.sdc creates no clock on a port"
 }
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt_name {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt_name}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_128x64.lef
-read_lef $platform/lef/fakeram_256x128.lef
+source [file join [file dirname [info script]] .. flow read_lefs.tcl]
 read_def $def
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -23,13 +23,7 @@ if {![regexp -line {^export\s+SPARE_PREFIX\s*\??=\s*(\S+)} [read $stream] -> pre
 }
 close $stream
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_128x64.lef
-read_lef $platform/lef/fakeram_256x128.lef
+source [file join [file dirname [info script]] .. .. flow read_lefs.tcl]
 read_def $::env(SPARE_GOOD_DEF)
 set block [ord::get_db_block]
 puts "spare-bad: read $::env(SPARE_GOOD_DEF)"
