@@ -387,7 +387,7 @@ frees each vertex entry as it arrives and pulses its credit no later than
 three cycles after the cycle in which the beat was on its port (R of 2 or
 less). Each cycle beyond that adds 153/16, about 9.6 cycles, to each level-4
 base triangle, because ``vtx0`` then waits for its credits: a level-4
-triangle takes 153 x (14 + R)/16 cycles. The bench's ``credit_delay`` run
+triangle takes 153 x (14 + R)/16 cycles. The bench's ``credits`` run
 returns every credit at a fixed delay R from 0 to 8 and measures this (see
 the verification document, section Runs).
 
@@ -443,7 +443,7 @@ register    addr    kind  reset value   meaning
 ==========  ======================================================
 
 Read the lane count in ``CAPS`` rather than assume it. ``ID`` and ``CAPS``
-are constants: they read the same during and right after either reset, and
+are constants: they read the same during and right after a core reset, and
 in the first ``ring_clk`` cycle after a ring reset ends.
 
 A write to a read-only or unused address changes nothing, and a read of an
@@ -527,7 +527,8 @@ register    addr    revision 1                      revision 2
 ==========  ======  ==============================  ==========================
 
 Software that reads ``ID`` bits [7:0] can tell the two apart. The low data
-flit of a read differs in bits 0, 1, 4, 6 and 14 only.
+flit of a read differs in bits 0 and 1 at 0x00 and in bits 0, 4, 6 and 14
+at 0x03, and nowhere else.
 
 Scan
 ----

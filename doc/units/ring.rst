@@ -67,9 +67,9 @@ register           domain     reset       built as
                                           read mux
 =================  =========  ==========  ===========================================
 
-``dmt`` passes ``LANES`` to the node, and the node stops elaboration with an
-error for any value other than 1, so that ``CAPS`` can never report a lane
-count that was not built.
+``dmt`` passes ``LANES`` to the node and stops elaboration with an error for
+any value other than 1, so that ``CAPS`` can never report a lane count that
+was not built. The node alone takes the low four bits of ``LANES``.
 
 Revision 2
 ----------
@@ -80,7 +80,7 @@ The low data flit of a read differs from revision 1 in bits 0 and 1 at 0x00
 and in bits 0, 4, 6 and 14 at 0x03. Release 1.3 made this change in
 metal alone on release 1.2's layout, from spare gates beside the node. The
 patch list, the spares used and the proof against the resynthesized RTL are in
-the run record ``runs/metal-1.rst``.
+the run record ``metal-1``.
 
 ``err_set`` pulses set the ``STATUS`` bits on ``clk``. Only a core reset
 clears them. The ring reads them through a two-flop synchronizer, so a bit
