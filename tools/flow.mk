@@ -267,7 +267,44 @@ $(SPARE_STAMP)/eco_spare.done: $(SPARE_STAMP)/eco_spare.hash
 	@grep -E "^final:|Percentage drop|Worstcase IR drop" $(SPARE_BUILD)/final_report.log
 	sha256sum $(SPARE_BUILD)/final.def > $@
 
-# hand-off views of the spare-cell ECO's layout: GDS, abstract, Liberty and parasitics at SS
+# Revision 2 in metal alone on release 1.2's routed database, in a build folder of its own. The
+# stage refuses any other database, keeps a copy of it as the start of the frozen check, maps
+# the change onto spares, writes the patch list, and routes only the touched nets.
+METAL_BUILD   ?= build/dmt_metal
+METAL_ABS     := $(abspath $(METAL_BUILD))
+METAL_LAYOUT_STAMP := $(METAL_BUILD)/stamps
+METAL_RESULTS := $(METAL_ABS)/flow/results/asap7/dmt/base
+RELEASE_1_2_DEF_SHA256 = 010f769d9988da14466b6e799b7c1fccbe938d36cac9ba7828ef5ef28e89e3fa
+ORFS_METAL = $(ORFS) DMT_BUILD=$(METAL_ABS) DMT_REPORTS=$(METAL_ABS)/reports
+METAL_LAYOUT_INPUTS = $(SPARE_STAMP)/eco_spare.done flow/config.mk flow/spare.mk flow/eco_common.tcl flow/eco_wiring.tcl \
+  flow/eco_metal.tcl flow/repair_limits.tcl flow/report_final.tcl constraints/shift.sdc
+.PHONY: eco-metal
+eco-metal: $(METAL_LAYOUT_STAMP)/eco_metal.done
+$(METAL_LAYOUT_STAMP)/eco_metal.hash: FORCE $(SPARE_STAMP)/eco_spare.done
+	@mkdir -p $(METAL_LAYOUT_STAMP)
+	$(call stage_hash,$(METAL_LAYOUT_INPUTS))
+$(METAL_LAYOUT_STAMP)/eco_metal.done: $(METAL_LAYOUT_STAMP)/eco_metal.hash
+	@rm -f $@
+	@echo "$(RELEASE_1_2_DEF_SHA256)  $(SPARE_BUILD)/final.def" | sha256sum --check --status || \
+	  { echo "eco-metal: FAIL $(SPARE_BUILD)/final.def is not release 1.2's routed layout"; exit 1; }
+	@echo "eco-metal: $(SPARE_BUILD)/final.def is release 1.2's routed layout (sha256 $(RELEASE_1_2_DEF_SHA256))"
+	@rm -rf $(METAL_ABS)/flow $(METAL_ABS)/reports && mkdir -p $(METAL_RESULTS) $(METAL_ABS)/reports
+	cp $(SPARE_BUILD)/final.def $(METAL_BUILD)/start.def
+	@$(call timed,$(ORFS_METAL) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=7_metal \
+	  DMT_METAL_FROM=$(SPARE_RESULTS)/6_final.odb METAL_PATCH_LIST=$(METAL_ABS)/patch_list.tsv \
+	  > $(METAL_BUILD)/eco_metal.log 2>&1,metal eco)
+	@grep -E "^eco-metal:" $(METAL_BUILD)/eco_metal.log
+	@$(call timed,$(ORFS_METAL) do-6_report do-gds > $(METAL_BUILD)/final.log 2>&1,metal final files)
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+	cp $(METAL_RESULTS)/6_final.def $(METAL_BUILD)/final.def
+	cp $(METAL_RESULTS)/6_final.gds $(METAL_BUILD)/final.gds
+	cp $(METAL_RESULTS)/6_final.v $(METAL_BUILD)/final.v
+	@$(call timed,$(ORFS_METAL) run RUN_SCRIPT=$(abspath flow/report_final.tcl) RUN_LOG_NAME_STEM=6_report_final \
+	  > $(METAL_BUILD)/final_report.log 2>&1,metal final timing)
+	@grep -E "^final:|Percentage drop|Worstcase IR drop" $(METAL_BUILD)/final_report.log
+	sha256sum $(METAL_BUILD)/final.def > $@
+
+# hand-off views of revision 2's layout: GDS, abstract, Liberty and parasitics at SS
 # and at FF, netlist and constraints.
 # laypnr's own extraction gave 6.6 ps less setup slack at SS than the sign-off extraction, and
 # openroad's gives the same slack, so openroad writes the parasitics, once: the kit has one set of rules.
@@ -278,22 +315,22 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 # through a clock gate held open by scan_en and keeps the gates' enable checks; sta does neither.
 export VIEWS_TIMER = $(LAYPNR) -no_splash -exit
 VIEWS_RUN = taskset -c $(FLOW_CPUS) $(LAYPNR) -no_splash -exit flow/views.tcl
-views: $(SPARE_STAMP)/eco_spare.done
+views: $(METAL_LAYOUT_STAMP)/eco_metal.done
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
-	cp $(SPARE_BUILD)/final.gds $(VIEWS_DIR)/dmt.gds
-	cp $(SPARE_BUILD)/final.v $(VIEWS_DIR)/dmt.v
+	cp $(METAL_BUILD)/final.gds $(VIEWS_DIR)/dmt.gds
+	cp $(METAL_BUILD)/final.v $(VIEWS_DIR)/dmt.v
 	grep -v "^set_driving_cell" $(DMT_SDC) > $(VIEWS_WORK)/func_models.sdc
-	VIEWS_CORNER=SS VIEWS_EXTRACT=1 VIEWS_DEF=$(SPARE_BUILD)/final.def VIEWS_DIR=$(VIEWS_DIR) \
+	VIEWS_CORNER=SS VIEWS_EXTRACT=1 VIEWS_DEF=$(METAL_BUILD)/final.def VIEWS_DIR=$(VIEWS_DIR) \
 	  taskset -c $(FLOW_CPUS) $(OPENROAD) -exit -no_init -no_splash flow/views.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
 	  || { tail -5 $(VIEWS_WORK)/spef.log; exit 1; }
 	cp $(VIEWS_DIR)/dmt_SS.spef $(VIEWS_DIR)/dmt_FF.spef
-	VIEWS_CORNER=SS VIEWS_LEF=1 VIEWS_DEF=$(SPARE_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
+	VIEWS_CORNER=SS VIEWS_LEF=1 VIEWS_DEF=$(METAL_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/SS.log 2>&1 || { tail -5 $(VIEWS_WORK)/SS.log; exit 1; }
-	VIEWS_CORNER=FF VIEWS_DEF=$(SPARE_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
+	VIEWS_CORNER=FF VIEWS_DEF=$(METAL_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/FF.log 2>&1 || { tail -5 $(VIEWS_WORK)/FF.log; exit 1; }
-	VIEWS_CORNER=SS VIEWS_DEF=$(SPARE_BUILD)/final.def VIEWS_SDC=$(DMT_SDC) VIEWS_WRITE_SDC=dmt_func.sdc \
+	VIEWS_CORNER=SS VIEWS_DEF=$(METAL_BUILD)/final.def VIEWS_SDC=$(DMT_SDC) VIEWS_WRITE_SDC=dmt_func.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/func_sdc.log 2>&1 || { tail -5 $(VIEWS_WORK)/func_sdc.log; exit 1; }
-	VIEWS_CORNER=SS VIEWS_DEF=$(SPARE_BUILD)/final.def VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=dmt_shift.sdc \
+	VIEWS_CORNER=SS VIEWS_DEF=$(METAL_BUILD)/final.def VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=dmt_shift.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/shift_sdc.log 2>&1 || { tail -5 $(VIEWS_WORK)/shift_sdc.log; exit 1; }
 	@grep -h "^views: wrote" $(VIEWS_WORK)/*.log
 	@for view in dmt.gds dmt.lef dmt.v dmt_SS.lib dmt_FF.lib dmt_SS.spef dmt_FF.spef dmt_func.sdc dmt_shift.sdc; do \
@@ -302,10 +339,12 @@ views: $(SPARE_STAMP)/eco_spare.done
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(VIEWS_DIR)
 
 # a small picture of the layout, from the final DEF where there is one
-PICTURE_DEF = $(firstword $(wildcard $(SPARE_BUILD)/final.def $(POWER_BUILD)/final.def $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
+PICTURE_DEF = $(firstword $(wildcard $(METAL_BUILD)/final.def $(SPARE_BUILD)/final.def $(POWER_BUILD)/final.def \
+  $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
+PICTURE_PATCH_LIST = $(if $(findstring $(METAL_BUILD)/,$(PICTURE_DEF)),$(METAL_BUILD)/patch_list.tsv)
 picture:
 	@test -f $(PICTURE_DEF) || { echo "picture: no layout in $(DMT_BUILD)"; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PATCH_LIST=$(PICTURE_PATCH_LIST) PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=800 \
 	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
 
 # Trial of a metal-only fix on release 1.2's routed layout, in a build folder of its own: a spare
