@@ -65,6 +65,22 @@ proc take_picture {} {
   }
   puts "picture: [dict size $clusters] spare clusters marked"
 
+  # mark the spares that a patch list names as used
+  set used 0
+  if {[info exists ::env(PICTURE_PATCH_LIST)] && $::env(PICTURE_PATCH_LIST) ne ""} {
+    set stream [open $::env(PICTURE_PATCH_LIST)]
+    while {[gets $stream line] >= 0} {
+      set fields [split $line "\t"]
+      if {[lindex $fields 0] ne "spare"} continue
+      set box [[$block findInst [lindex $fields 1]] getBBox]
+      gui::add_label [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+        [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}] "\u25cf" "center" orange 9
+      incr used
+    }
+    close $stream
+    puts "picture: $used spares used by the patch marked"
+  }
+
   # write the legend east of the die
   set die [$block getDieArea]
   set width [expr {double([$die xMax]) / $dbu}]
@@ -81,6 +97,11 @@ proc take_picture {} {
   if {[dict size $clusters]} {
     gui::add_label $x $y "\u25c6" "left center" white 14
     gui::add_label [expr {$x + 0.11 * $margin}] $y "spare cluster" "left center" white 14
+    set y [expr {$y - $step}]
+  }
+  if {$used} {
+    gui::add_label $x $y "\u25cf" "left center" orange 14
+    gui::add_label [expr {$x + 0.11 * $margin}] $y "spare used" "left center" white 14
   }
 
   save_image -area [list 0 0 [expr {$width + $margin}] $height] -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
