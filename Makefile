@@ -3,15 +3,18 @@
 SIGNOFF_CONFIG ?= signoff/dmt.toml
 POWER_CONFIG   ?= signoff/dmt_power.toml
 SPARE_CONFIG   ?= signoff/dmt_spare.toml
+METAL_CONFIG   ?= signoff/dmt_metal.toml
 POWER_BUILD    ?= build/dmt_power
 SPARE_BUILD    ?= build/dmt_spare
+METAL_BUILD    ?= build/dmt_metal
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 
 .PHONY: all bench coverage model ci signoff signoff-all check-releases check-layout check-power check-spare-layout check-spares \
-  check-routed fanout-routed gated-reset check-views proofs
+  check-routed fanout-routed gated-reset check-views proofs check-metal-layout metal-rtl-checks \
+  check-metal-spares
 
-all: final eco-power eco-spare
+all: final eco-power eco-spare eco-metal metal-synth
 
 # testbench on the RTL, with the lock and design checks ahead of it
 bench:
@@ -32,6 +35,7 @@ model:
 ci: bench coverage model
 	signoff validate $(POWER_CONFIG)
 	signoff validate $(SPARE_CONFIG)
+	signoff validate $(METAL_CONFIG)
 	$(MAKE) levels
 	$(MAKE) random-start
 	$(MAKE) place
@@ -45,24 +49,26 @@ ci: bench coverage model
 proofs:
 	PROOF_CPUS=$(FLOW_CPUS) formal/run_proofs.sh
 
-# Release 1.2: the layouts of releases 1.0 and 1.1 built again and held to their releases' sha256,
-# the spares added, then the whole sign-off run of the spare-cell ECO with the own checks on its
-# layout and those on the RTL and netlist (SIGNOFF_FLAGS=--record keeps its figures).
+# Release 1.3: the layouts of releases 1.0, 1.1 and 1.2 built again and held to their releases'
+# sha256, revision 2 made on release 1.2 in metal alone, its netlist proved against the synthesis
+# of the patched RTL and run in the patched bench, then the whole sign-off run of dmt-metal with
+# the own checks on its layout and on revision 2's RTL and netlist (SIGNOFF_FLAGS=--record keeps
+# its figures).
 RTL_CHECKS = gated-reset levels four-state proofs
 signoff:
-	$(MAKE) eco-spare
+	$(MAKE) eco-metal metal-synth
 	status=0; \
 	$(MAKE) check-releases || status=1; \
-	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-spare-layout || status=1; \
-	for check in $(RTL_CHECKS); do \
-	  $(MAKE) $$check || status=1; \
-	done; \
+	$(MAKE) equivalence-metal || status=1; \
+	$(MAKE) metal-gatesim || status=1; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-metal-layout || status=1; \
+	$(MAKE) metal-rtl-checks || status=1; \
 	exit $$status
 
-# all three releases signed off, each with the own checks on its layout
+# all four releases signed off, each with the own checks on its layout
 signoff-all:
-	$(MAKE) eco-spare
+	$(MAKE) eco-metal metal-synth
 	status=0; \
 	$(MAKE) check-releases || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -74,12 +80,37 @@ signoff-all:
 	for check in $(RTL_CHECKS); do \
 	  $(MAKE) $$check || status=1; \
 	done; \
+	$(MAKE) equivalence-metal || status=1; \
+	$(MAKE) metal-gatesim || status=1; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-metal-layout || status=1; \
+	$(MAKE) metal-rtl-checks || status=1; \
 	exit $$status
 
-# the routed layouts of releases 1.0 and 1.1, byte for byte
+# the own checks on revision 2's RTL and on its reference netlist
+METAL_CHECKS = build/checks_metal
+METAL_SWAP = $(foreach file,$(sort $(wildcard rtl/*.v)) tests/tb_pkg.sv tests/tb_prim_setup.sv tests/tb_ring_agent.sv tests/dmt_tb.sv,$(file)=$(METAL_SRC)/$(file))
+metal-rtl-checks: metal-source metal-synth
+	status=0; \
+	$(MAKE) gated-reset GATED_RESET_NETLIST=$(METAL_SYNTH)/synth.v || status=1; \
+	BENCH_SIM_BUILD=$(METAL_CHECKS)/levels BENCH_SIM_SWAP="$(METAL_SWAP)" tools/run_bench_sim.sh levels || status=1; \
+	$(MAKE) four-state CHECK_RTL="$(METAL_RTL)" CHECKS_BUILD=$(METAL_CHECKS) || status=1; \
+	PROOF_RTL=$(METAL_SRC)/rtl PROOF_BUILD=$(METAL_CHECKS)/formal PROOF_CPUS=$(FLOW_CPUS) formal/run_proofs.sh || status=1; \
+	exit $$status
+
+# the own checks on revision 2's layout, and the spares that it used
+check-metal-layout:
+	status=0; \
+	$(MAKE) check-layout LAYOUT_BUILD=$(METAL_BUILD) LAYOUT_CHECKS=build/checks_metal_layout \
+	  LAYOUT_SIGNOFF=build/signoff/dmt-metal || status=1; \
+	$(MAKE) check-metal-spares || status=1; \
+	exit $$status
+
+# the routed layouts of releases 1.0, 1.1 and 1.2, byte for byte
 check-releases:
 	echo "$(RELEASE_1_0_DEF_SHA256)  $(DMT_BUILD)/final.def" | sha256sum --check
 	echo "$(RELEASE_1_1_DEF_SHA256)  $(POWER_BUILD)/final.def" | sha256sum --check
+	echo "$(RELEASE_1_2_DEF_SHA256)  $(SPARE_BUILD)/final.def" | sha256sum --check
 
 # the own checks that read a layout, on the one in LAYOUT_BUILD with the sign-off run in LAYOUT_SIGNOFF
 LAYOUT_CHECKS  ?= build/checks
@@ -125,6 +156,31 @@ check-spares:
 	  echo "check-spares: the bad layout in $(SPARE_BAD) was rejected for all five faults, as it must be"
 	SPARE_DEF=$(SPARE_LAYOUT_DEF) openroad -exit -no_init -no_splash scripts/check_spares.tcl
 
+# the spare cells after revision 2's change in metal, after the check has rejected a patched
+# layout with an unlisted spare wired in and a used spare taken off its net
+METAL_SPARE_DEF ?= $(METAL_BUILD)/final.def
+METAL_SPARE_LIST ?= $(METAL_BUILD)/patch_list.tsv
+METAL_SPARE_BAD = build/checks_metal_spares/bad
+check-metal-spares:
+	@test -f $(METAL_SPARE_DEF) || { echo "spares: FAIL no patched layout $(METAL_SPARE_DEF)"; exit 1; }
+	@test -f $(METAL_SPARE_LIST) || { echo "spares: FAIL no patch list $(METAL_SPARE_LIST)"; exit 1; }
+	@rm -rf $(METAL_SPARE_BAD) && mkdir -p $(METAL_SPARE_BAD)
+	@SPARE_GOOD_DEF=$(METAL_SPARE_DEF) SPARE_PATCH_LIST=$(METAL_SPARE_LIST) SPARE_BAD_DEF=$(METAL_SPARE_BAD)/metal_spare_bad.def \
+	  openroad -exit -no_init -no_splash tests/cases/metal_spare_bad_layout.tcl > $(METAL_SPARE_BAD)/plant.log 2>&1 || \
+	  { cat $(METAL_SPARE_BAD)/plant.log; echo "check-metal-spares: FAILED, the bad layout was not written"; exit 1; }
+	@grep "^metal-spare-bad:" $(METAL_SPARE_BAD)/plant.log
+	@SPARE_DEF=$(METAL_SPARE_BAD)/metal_spare_bad.def SPARE_PATCH_LIST=$(METAL_SPARE_LIST) \
+	  openroad -exit -no_init -no_splash scripts/check_spares.tcl > $(METAL_SPARE_BAD)/check.log 2>&1 && \
+	  { cat $(METAL_SPARE_BAD)/check.log; echo "check-metal-spares: FAILED, the check passed the bad layout"; exit 1; }; \
+	  for finding in "spare_c[0-9]*_[a-z0-9]*_[0-9]* output [A-Z0-9]* drives net metal_bad_wire .*, and the patch list does not use it" \
+	    "spare_c[0-9]*_[a-z0-9]*_[0-9]* input [A-Z0-9]* is on net metal_bad_wire, which no tie cell drives, and the patch list does not use it" \
+	    "spare_c[0-9]*_[a-z0-9]*_[0-9]* is used by the patch list but its output [A-Z0-9]* has no net" "[0-9][0-9]* findings$$"; do \
+	    grep -q "^spares: FAIL $$finding" $(METAL_SPARE_BAD)/check.log || \
+	      { cat $(METAL_SPARE_BAD)/check.log; echo "check-metal-spares: FAILED, the bad layout was not rejected for '$$finding'"; exit 1; }; \
+	  done; \
+	  echo "check-metal-spares: the bad layout in $(METAL_SPARE_BAD) was rejected for both faults, as it must be"
+	SPARE_DEF=$(METAL_SPARE_DEF) SPARE_PATCH_LIST=$(METAL_SPARE_LIST) openroad -exit -no_init -no_splash scripts/check_spares.tcl
+
 # the floorplan and scan check again, on the routed design
 LAYOUT_BUILD ?= build/dmt
 check-routed:
@@ -142,6 +198,7 @@ fanout-routed:
 # every register that takes a synchronous reset must be clocked during the
 # reset, so the check must first reject a netlist that breaks this
 GATED_RESET_BAD = tests/cases/gated_reset_bad.v
+GATED_RESET_NETLIST ?= build/dmt/synth.v
 gated-reset:
 	@mkdir -p build/checks
 	@python3 scripts/check_gated_reset.py $(GATED_RESET_BAD) --top bad_gate > build/checks/gated_reset_bad.log 2>&1; \
@@ -150,13 +207,13 @@ gated-reset:
 	  else \
 	    cat build/checks/gated_reset_bad.log; echo "gated-reset: FAILED, $(GATED_RESET_BAD) was not rejected"; exit 1; \
 	  fi
-	python3 scripts/check_gated_reset.py build/dmt/synth.v --models tests/models/fakeram7_128x64.v tests/models/fakeram_256x128.v
+	python3 scripts/check_gated_reset.py $(GATED_RESET_NETLIST) --models tests/models/fakeram7_128x64.v tests/models/fakeram_256x128.v
 
-# sign-off slack by mode and corner on the spare-cell ECO's layout, which the views are
-# held to; after a whole run, VIEWS_SLACK=build/signoff/dmt-spare takes its report instead
+# sign-off slack by mode and corner on revision 2's layout, which the views are held to;
+# after a whole run, VIEWS_SLACK=build/signoff/dmt-metal takes its report instead
 VIEWS_SLACK ?= build/signoff_slack
-$(VIEWS_SLACK)/report.json: $(SPARE_BUILD)/final.def
-	signoff run $(SPARE_CONFIG) --only slack -j $(SIGNOFF_CORES) --out $(VIEWS_SLACK)
+$(VIEWS_SLACK)/report.json: $(METAL_BUILD)/final.def
+	signoff run $(METAL_CONFIG) --only slack -j $(SIGNOFF_CORES) --out $(VIEWS_SLACK)
 
 # the hand-off views read back, after the check has rejected an abstract with four faults
 PYTHON_EXE ?= python3
@@ -175,7 +232,10 @@ check-views: $(VIEWS_SLACK)/report.json
 	  done; \
 	  echo "check-views: the bad abstract in $(VIEWS_BAD) was rejected for all four faults, as it must be"
 	taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --signoff $(VIEWS_SLACK)/report.json \
-	  --layout $(SPARE_BUILD)/final.def
+	  --layout $(METAL_BUILD)/final.def
 
 include tools/flow.mk
 include tools/checks.mk
+include flow/metal.mk
+-include tests/revision.mk
+-include tools/metal_checks.mk

@@ -4,6 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 out=${PROOF_BUILD:-build/formal}
+rtl=${PROOF_RTL:-rtl}
 cpus=${PROOF_CPUS:-0-14}
 mkdir -p "$out"
 status=0
@@ -32,7 +33,7 @@ prove() {
   return 2
 }
 
-model rtl "$out/dmt_flat.il"
+model "$rtl" "$out/dmt_flat.il"
 
 # each proof on the design, then on a copy with its guard weakened
 while IFS=$'\t' read -r name file pattern change; do
@@ -49,7 +50,7 @@ while IFS=$'\t' read -r name file pattern change; do
 
   changed="$out/${name}_changed"
   rm -rf "$changed" && mkdir -p "$changed/rtl"
-  cp rtl/*.v "$changed/rtl/"
+  cp "$rtl"/*.v "$changed/rtl/"
   if ! grep -qF "$pattern" "$changed/rtl/$file"; then
     echo "proofs: FAIL the change for $name matches nothing in $file"
     status=1
