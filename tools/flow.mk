@@ -102,29 +102,34 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(DMT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220
   $(DMT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(DMT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(DMT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(DMT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
   $(DMT_LIB)/fakeram7_128x64.lib $(DMT_LIB)/fakeram_256x128.lib
+# eqcheck's job file, reference in/ref.v: $(1) netlist in in/, $(2) output folder, $(3) threads
+define eq_job
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/$(1)', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: 'dmt'"; \
+  echo "verilog_design2_top: 'dmt'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+  echo "mode: settled"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk', 'ring_clk']"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "control_rule: off"; \
+  echo "hints: ['in/stages']"; \
+  echo "budget_wall_s: 1800"; \
+  echo "threads: $(3)"; \
+  echo "report_json: '$(2)/report.json'"; \
+  echo "log_file: '$(2)/eqcheck.log'"; }
+endef
+
 equivalence: $(DMT_STAMP)/place.done
 	@rm -rf $(DMT_EQ) && mkdir -p $(DMT_EQ)/in $(DMT_EQ)/out
 	$(GATESYN) ref --top dmt $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(DMT_EQ)/in/ref.findings -o $(DMT_EQ)/in/ref.v $(abspath $(DMT_RTL)) > $(DMT_EQ)/out/ref.log 2>&1
 	cp $(DMT_BUILD)/place_noscan.v $(DMT_EQ)/in/place.v
 	cp -r $(DMT_BUILD)/synth/stages $(DMT_EQ)/in/stages
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/place.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'dmt'"; \
-	  echo "verilog_design2_top: 'dmt'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
-	  echo "mode: settled"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk', 'ring_clk']"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "control_rule: off"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "threads: $(FLOW_THREADS)"; \
-	  echo "report_json: 'out/report.json'"; \
-	  echo "log_file: 'out/eqcheck.log'"; } > $(DMT_EQ)/job.yaml
+	@$(call eq_job,place.v,out,$(FLOW_THREADS)) > $(DMT_EQ)/job.yaml
 	@cd $(DMT_EQ) && $(call timed,taskset -c $(FLOW_CPUS) $(EQCHECK) --config job.yaml > out/run.log 2>&1,equivalence)
 	@grep -i "verdict" $(DMT_EQ)/out/run.log
 
