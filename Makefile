@@ -28,14 +28,16 @@ coverage:
 model:
 	python3 model/test_model.py
 
-# what every landing runs: the bench, the configurations of the two ECOs
-# read, the levels set, the mixed set from random start states, the flow
-# through global placement, the reset reach, equivalence of the placed
-# netlist, the early constraint checks and the floorplan check
+# what every landing runs: the bench, the configurations of the three ECOs
+# read, revision 2's bench against both revisions, the levels set, the mixed
+# set from random start states, the flow through global placement, the reset
+# reach, equivalence of the placed netlist, the early constraint checks and
+# the floorplan check
 ci: bench coverage model
 	signoff validate $(POWER_CONFIG)
 	signoff validate $(SPARE_CONFIG)
 	signoff validate $(METAL_CONFIG)
+	$(MAKE) check-revision
 	$(MAKE) levels
 	$(MAKE) random-start
 	$(MAKE) place
