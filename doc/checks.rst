@@ -10,7 +10,9 @@ must be clocked during the reset, every triple of edge levels must give the
 model's micro-triangles on the RTL, the bench must pass from random start
 states, the branches removed as unreachable stay proved so, the spare
 cells must be tied, free and within reach, and the hand-off views must read
-back. Each has a
+back. Revision 2 adds four: its bench must fail on revision 1 and pass on
+revision 2, its layout's netlist must be proved equal to its RTL and pass
+its bench, and its spares must be the ones its patch list names. Each has a
 script of its own and a make target, defined in ``tools/checks.mk`` or in
 the ``Makefile``. You run them from the project root:
 
@@ -27,6 +29,10 @@ the ``Makefile``. You run them from the project root:
    make proofs
    make check-spares
    make check-views
+   make check-revision
+   make equivalence-metal
+   make metal-gatesim
+   make check-metal-spares
 
 Every check prints its progress as it runs and ends on a verdict. It exits
 non-zero when the design misses the bar, and also when it cannot run: a
@@ -61,20 +67,45 @@ check-views    ``build/views``, sign-off slack report   every view reads back an
                                                         the die and the sign-off slack (Integration)
 =============  =======================================  ===========================================
 
+==================  =======================================  =============================================
+target              reads                                    bar
+==================  =======================================  =============================================
+check-revision      revision 2's bench on both revisions'    the released RTL fails ``ring_reset`` on the
+                    RTL (``build/metal_src``,                reads of ``ID`` and ``CAPS`` alone, every run
+                    ``build/metal_old``)                     passes on revision 2, and ``LANES`` = 2 stops
+                                                             elaboration with its message
+equivalence-metal   revision 2's layout netlist              release 1.2's netlist differs at
+                    (``build/dmt_metal/final.v``), the       ``ring_out_data``, and revision 2's is proved
+                    patched RTL, the reference synthesis's   equal, with ``scan_en`` at 0
+                    stages
+metal-gatesim       revision 2's layout netlist, the         release 1.2's netlist fails ``ring_traffic``
+                    patched bench, Liberty at SS             on ``ID`` and ``CAPS`` alone, and every run
+                                                             passes on revision 2's
+check-metal-spares  revision 2's layout and patch list       as check-spares for every spare the list does
+                    (``build/dmt_metal/``)                   not use; a listed spare drives loads and has
+                                                             every input on a net; the reach of the unused
+                                                             spares is reported, and the bound of 19.3 um
+                                                             judged on release 1.2's unused set
+==================  =======================================  =============================================
+
 You can point a check at another input with a make variable, for example
 ``make slvt SLVT_DESIGN=build/dmt/place.def`` or ``make scan-shift
 SCAN_NETLIST=...``.
 
-``make signoff`` runs the checks that read the RTL or the synthesized
-netlist (``gated-reset``, ``levels``, ``four-state`` and ``proofs``) and,
-on the layout of release 1.2 (``build/dmt_spare/``, Floorplan, section
-Spare cells), the five that read a layout (``check-routed``,
+``make signoff`` runs ``equivalence-metal`` and ``metal-gatesim`` before
+the sign-off run of release 1.3, then the checks that read the RTL or the
+synthesized netlist (``gated-reset``, ``levels``, ``four-state`` and
+``proofs``) on revision 2's patched RTL and reference synthesis, logs in
+``build/checks_metal/``, and, on the layout of release 1.3
+(``build/dmt_metal/``), the five that read a layout (``check-routed``,
 ``fanout-routed``, ``scan-shift``, ``slvt`` and ``clock-check``) with
-``check-spares``, its logs in ``build/checks_spare/``. The clock check
-then reads that layout's sign-off extraction. ``make signoff-all`` also
-runs the five on release 1.0's layout and, as ``make check-power``, on
-release 1.1's (``build/dmt_power/``, logs in ``build/checks_power/``). The
-ECOs leave the RTL and the synthesized netlist as they are.
+``check-metal-spares``, logs in ``build/checks_metal_layout/``. The clock
+check then reads that layout's sign-off extraction. ``make signoff-all``
+also runs the five on release 1.0's layout, as ``make check-power`` on
+release 1.1's (``build/dmt_power/``) and as ``make check-spare-layout`` on
+release 1.2's (``build/dmt_spare/``, with ``check-spares``), and the RTL
+checks on the released RTL. The power and spare ECOs leave the RTL and the
+synthesized netlist as they are.
 
 The placement stage also reports the lane-register fanout of the first
 global placement, before cloning. That report records the count that

@@ -240,3 +240,49 @@ design as it stood. Only case 21 failed and needed a change of the RTL.
        new ``STATUS`` bit 3 shows until the core holds the written value.
      - Bench run ``ring_traffic``, which follows bit 3 after a write and
        after each reset, and every ``STATUS`` read of the bench.
+
+Review of the release 1.3 plan
+-------------------------------
+
+The plan for release 1.3, revision 2 of the ring registers made in metal
+alone on release 1.2, was read against the requirements and the project as
+released, with nothing run. It was fixed as below before the change was
+made, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The plan edited ``rtl/dmt_ring.v`` and ``rtl/dmt.v`` in place. On a
+       clean checkout ``make`` then synthesizes release 1.0 from revision 2,
+       its ``final.def`` no longer matches release 1.0's sha256, the power
+       ECO stops on its check, and no release can be rebuilt. Building the
+       base from an older commit fails in a shallow clone or an export.
+     - serious
+     - The released RTL, bench and scripts stay as they are and stay
+       locked. Revision 2 is a patch in ``eco/`` that ``make`` applies to a
+       copy in ``build/metal_src``, named by its own design description
+       (``eco/design.json``), which ``dmt-metal`` uses.
+     - Release run ``release-1.3``: releases 1.0, 1.1 and 1.2 byte for
+       byte from a clean checkout, then ``dmt-metal`` signed off.
+   * - 23
+     - The change needs five flipped flit bits and the decode of 0x00 and
+       0x03, about 12 to 20 two-input gates. Most kinds have one spare a
+       cluster, so the clusters beside the ring at the south edge are
+       emptied of some kinds, and the logic there is then 19 to 25 um from
+       the next spare of that kind, above the bound of 19.3 um.
+     - minor
+     - The change takes its 22 spares from 7 clusters, choosing each by its
+       wire length and by the logic that emptying a cluster's last spare of
+       a kind would put beyond 19.3 um. The spare check reports the spares
+       left, their reach and the logic beyond 19.3 um, and judges the bound
+       on release 1.2's unused set.
+     - ``make check-metal-spares`` on release 1.3's layout (run record
+       ``metal-1``): no logic cell beyond 19.3 um of an unused spare,
+       worst reach 17.66 um (xnor2).

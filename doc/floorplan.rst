@@ -606,6 +606,25 @@ by the router's incremental global and detailed routing, the rows are
 filled again, and the result is extracted and timed in both modes.
 ``make check-spares`` judges the result (Checks).
 
+Spares used by revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 made revision 2 of the ring registers from 22 spares of 7
+clusters beside the ring node (``make eco-metal``, ``flow/eco_metal.tcl``):
+8 nand2, 7 nor2, one inverter, 3 xor2 and 3 xnor2. A fix empties a cluster
+of a kind whenever it takes that cluster's last spare of it, and most kinds
+have one spare a cluster, so the change chooses each spare by its wire
+length and by the logic that would then lie beyond the reach of 19.3 um.
+It took the xor2 and xnor2 spares from centre clusters whose neighbours on
+the grid are close. No logic cell is beyond 19.3 um of an unused spare of
+any kind, and the worst reach of the unused spares is 17.66 um (xnor2),
+against 16.71 um before (run record ``metal-1``). ``make
+check-metal-spares`` reads the change's patch list, holds the used spares
+to it and every other spare to the rules above, and reports the spares left
+and their reach. The bound is judged on release 1.2's set (Design review,
+section Review of the release 1.3 plan), and the reach of the spares left
+is reported.
+
 Hand-off views
 --------------
 

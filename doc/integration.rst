@@ -6,12 +6,49 @@ cluster. This document gives what you need to place, power, clock and
 connect it. The ports and their protocols are specified in the interface
 document (Interface), and the port budgets in the clocking document (Clocks
 and resets, section Port budgets). Figures name the run that gave them.
-The layout of release 1.2 is release 1.1's routed layout with the spare
-cells of the floorplan document added (Floorplan, section Spare cells).
+The layout of release 1.3 is release 1.2's routed layout with the ring's
+read mux changed in metal alone (section Changes in release 1.3). The layout
+of release 1.2 is release 1.1's routed layout with the spare cells of the
+floorplan document added (Floorplan, section Spare cells).
 Release 1.1 is release 1.0's layout, run ``final-9`` built again, with the
-power recovery ECO applied to it. The release run ``release-1.2`` built all
-three from a clean checkout, signed off release 1.2's layout, and wrote its
+power recovery ECO applied to it. The release run ``release-1.3`` built all
+four from a clean checkout, signed off release 1.3's layout, and wrote its
 views and read them back.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is revision 2 of the block, made in metal alone on release 1.2's
+routed layout. Two ring registers change, and nothing else does:
+
+==========  ======  ==============  ==========================================
+register    addr    release 1.2     release 1.3
+==========  ======  ==============  ==========================================
+``ID``      0x00    0x444D5401      0x444D5402
+``CAPS``    0x03    reads zero      0x00004051: one vertex lane, micromap
+                                    levels up to 5, a 64-slot vertex window
+==========  ======  ==============  ==========================================
+
+Read ``CAPS`` for the lane count rather than assume it (Interface, section
+Revision 2). Nothing changes at the pins: the ports, the outline, the pin
+shapes and their order, the clock tree, the scan chains, the supply straps
+and the place and size of every cell stay as in release 1.2, and the frozen
+check of ``signoff/dmt_metal.toml`` holds them, and every base layer, to
+release 1.2's routed layout. 22 spare cells of 7 clusters beside the ring
+node are wired into the ring's read mux, and only metal and via layers
+change. The views change with them:
+
+- ``dmt.gds``, ``dmt.v`` and the two SPEF files are new. In ``dmt.v`` the
+  22 spares are connected, and the new nets are named ``rev2_<function>``.
+  Take all of them together. The spare names are unchanged, so a netlist of
+  the cluster must take the new ``dmt.v`` and not keep release 1.2's.
+- ``dmt_SS.lib``, ``dmt_FF.lib``, ``dmt_func.sdc`` and ``dmt_shift.sdc``
+  are written again. The change is inside the ring domain, behind
+  registers, so no port's arc or budget changes (section Timing).
+- ``dmt.lef`` is the same as in release 1.2.
+
+A cluster netlist that instantiates ``dmt`` with ``LANES`` other than 1 now
+stops at elaboration. Every one of the twelve copies takes the new GDS.
 
 Changes in release 1.2
 ----------------------
