@@ -12,7 +12,8 @@ hold covers the shift mode as well. The power ECO runs start from release
 1.0's routed layout; their area is the flow's, registers and clock tree
 included, and their power is sign-off's at the workload unless marked as
 an estimate. The spare-cell runs start from release 1.1's routed layout,
-and their area is the flow's as well, tie cells left out.
+and their area is the flow's as well, tie cells left out. The metal run
+starts from release 1.2's routed layout and changes wires alone.
 
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 run                stage reached         WNS         TNS          hold    overflow  DRC   area
@@ -51,6 +52,8 @@ run                stage reached         WNS         TNS          hold    overfl
                    frozen and slack                                                       4 nets rerouted
 `release-1.2`_     release sign-off      +2.8        0            +7.5    --        0     same layout as spare-1,
                    with the spares                                                        PASS with the record
+`metal-1`_         revision 2 in metal,  +2.3        0            +7.6    --        0     same cells as release 1.2,
+                   whole sign-off                                                         52 nets rerouted, PASS
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -81,6 +84,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _spare-1: spare-1.rst
 .. _spare-trial-1: spare-trial-1.rst
 .. _release-1.2: release-1.2.rst
+.. _metal-1: metal-1.rst
 
 Stage times
 -----------

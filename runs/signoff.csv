@@ -17,6 +17,24 @@ dmt,setup_slack_ns,0.018843
 dmt,synth_cells,64189
 dmt,timed_endpoints,54458
 dmt,wire_length_um,437694
+dmt-metal,bench_credit_return_limit_cycles,2
+dmt-metal,bench_l4_triangle_cycles,153
+dmt-metal,bench_lane_latency_cycles,11
+dmt-metal,bench_steady_end_ns,5985.7
+dmt-metal,bench_steady_start_ns,3100.1
+dmt-metal,cell_area_um2,11329.1
+dmt-metal,core_area_um2,25875.5
+dmt-metal,die_area_um2,27378.7
+dmt-metal,excepted_endpoints,90
+dmt-metal,exceptions,9
+dmt-metal,hold_slack_ns,0.00763
+dmt-metal,max_delays_ns,0.943
+dmt-metal,period_ns,0.943
+dmt-metal,power_mw,56.9724
+dmt-metal,setup_slack_ns,0.002343
+dmt-metal,synth_cells,62701
+dmt-metal,timed_endpoints,54458
+dmt-metal,wire_length_um,440053
 dmt-power,bench_credit_return_limit_cycles,2
 dmt-power,bench_l4_triangle_cycles,153
 dmt-power,bench_lane_latency_cycles,11
