@@ -135,6 +135,18 @@ The worst hold at FF ends at an SRAM address pin
 typical only, so that figure is an estimate. The slack through the changed
 net is far above every worst figure, so none of the worst paths passes it.
 
+Run again
+---------
+
+The wiring checks of the trial moved into ``flow/eco_wiring.tcl``, which
+revision 2's change in metal shares, and ``make spare-trial`` was run again
+on release 1.2's layout as rebuilt for release 1.3. It chose the same pair
+and net, routed them in 1.5 s with no marker, found every touched net
+whole, and the frozen and slack groups passed again with +2.5 ps of setup
+and +7.5 ps of hold::
+
+    figures: period_ns=0.943 setup_slack_ns=0.002501 hold_slack_ns=0.007494
+
 Not checked
 -----------
 
