@@ -42,10 +42,21 @@ change. The views change with them:
   22 spares are connected, and the new nets are named ``rev2_<function>``.
   Take all of them together. The spare names are unchanged, so a netlist of
   the cluster must take the new ``dmt.v`` and not keep release 1.2's.
-- ``dmt_SS.lib``, ``dmt_FF.lib``, ``dmt_func.sdc`` and ``dmt_shift.sdc``
-  are written again. The change is inside the ring domain, behind
-  registers, so no port's arc or budget changes (section Timing).
-- ``dmt.lef`` is the same as in release 1.2.
+- ``dmt_SS.lib`` and ``dmt_FF.lib`` are written again. The change is
+  inside the ring domain, behind registers, and the port arcs move by at
+  most 2.4 ps at SS and 1.2 ps at FF (the clock to ``bt_ready`` and the
+  checks at ``scan_in``), where the extraction of the wires around the
+  change moved. The minimum period of ``ring_clk`` rises from 582 to 689 ps
+  at SS (295 to 348 ps at FF), from the new paths through the spares,
+  against its period of 4 ns.
+- ``dmt_func.sdc`` and ``dmt_shift.sdc`` hold the same budgets, counted
+  from another reference register near the mean clock arrival
+  (``u_setup.u_bank1.bank_position_n[112]`` in place of
+  ``u_decoder.g_beat[0].data[45]``).
+- ``dmt.lef`` is the same file as in release 1.2.
+
+These differences come from views of both releases written with the same
+commands (run record ``release-1.3``).
 
 A cluster netlist that instantiates ``dmt`` with ``LANES`` other than 1 now
 stops at elaboration. Every one of the twelve copies takes the new GDS.

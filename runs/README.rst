@@ -54,6 +54,8 @@ run                stage reached         WNS         TNS          hold    overfl
                    with the spares                                                        PASS with the record
 `metal-1`_         revision 2 in metal,  +2.3        0            +7.6    --        0     same cells as release 1.2,
                    whole sign-off                                                         52 nets rerouted, PASS
+`release-1.3`_     release sign-off      +2.3        0            +7.6    --        0     same layout as metal-1,
+                   of revision 2                                                          PASS with the record
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -85,6 +87,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _spare-trial-1: spare-trial-1.rst
 .. _release-1.2: release-1.2.rst
 .. _metal-1: metal-1.rst
+.. _release-1.3: release-1.3.rst
 
 Stage times
 -----------
