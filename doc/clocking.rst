@@ -139,3 +139,43 @@ net over the 202 by 126 um core. Their coordinates are given under
 power grid script (VDD straps centred at x = 5.46 + 5.4k um, VSS at
 8.16 + 5.4k um), so they must move with the straps when the core size
 changes.
+
+Speed grade
+-----------
+
+The speed grade of release 1.4 (Specification, section Speed grade) runs
+``clk`` at 892 ps in ``func``. Everything else about the clocks is as
+described above.
+
+==============  ==========  ==========  ====================================
+clock           func        shift       constraints
+==============  ==========  ==========  ====================================
+``clk``         892 ps      10 ns       ``constraints/fast_func.sdc`` in
+                                        func, ``constraints/shift.sdc`` in
+                                        shift
+``ring_clk``    4 ns        10 ns       the same files
+==============  ==========  ==========  ====================================
+
+Both clocks keep the uncertainty of 28 ps for setup and 8 ps for hold. The
+resets and both crossings have a maximum delay of 892 ps, one core period,
+so the reasoning of section Crossings holds unchanged at the shorter
+period. The shift mode uses the released ``constraints/shift.sdc`` as it
+is, because it times both clocks at 10 ns and names no core period.
+
+The external delays are those of the table in section Port budgets. The
+time inside the block is 51 ps shorter for every port on ``clk``:
+
+==========================================  =======  ========
+ports                                       delay    inside
+==========================================  =======  ========
+``bt_valid``, ``bt_data``, ``bt_ready``     420 ps   444 ps
+``cb_valid``, ``cb_data``, ``cb_ready``     500 ps   364 ps
+``vtx*``, ``tri*`` and their credits        380 ps   484 ps
+``scan_en``, ``scan_in``                    500 ps   364 ps
+``scan_out``                                420 ps   444 ps
+``ring_in_*``, ``ring_out_*``               1600 ps  2372 ps
+==========================================  =======  ========
+
+The clock tree has the same targets as release 1.3, an insertion delay of
+at most 350 ps from the pin and a skew of at most 80 ps at SS. The straps
+do not move, so the power feed points are also release 1.3's.

@@ -286,3 +286,93 @@ made, and no requirement was eased.
      - ``make check-metal-spares`` on release 1.3's layout (run record
        ``metal-1``): no logic cell beyond 19.3 um of an unused spare,
        worst reach 17.66 um (xnor2).
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan for release 1.4, the 1.12 GHz speed grade of revision 2, and its
+draft limits were read against the requirements and the project as
+released, and their budgets were computed again, with nothing run. Both
+were fixed as below before the speed grade was implemented, and no
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - The draft scaled the port budgets with the period, to 398, 474 and
+       360 ps. The front end still delivers ``bt_data`` 420 ps after its
+       clock, because its clock-to-output and the spine's wire do not
+       shrink, so a ``bt_`` path closed against 398 ps fails in the cluster
+       by up to 22 ps.
+     - serious
+     - The port budgets stay at 420, 500 and 380 ps, and 1.6 ns for the
+       ring. The block's own share of each port path shrinks by the whole
+       51 ps.
+     - ``dmt-fast`` slack and sdc checks at 892 ps against the
+       specification's port budgets, in release run ``release-1.4``.
+   * - 25
+     - The bench's core clock defaults to 943 ps, and revision 2's design
+       description passes no period. The workload run that gives the
+       activity for power, and the reset and ring runs, would all run at
+       1.06 GHz, so power would read about 5% low and the static drop with
+       it.
+     - serious
+     - The speed grade's own design description passes
+       ``+period_ns=0.892`` to every bench run.
+     - ``dmt-fast`` bench, power and ir checks. The record of release run
+       ``release-1.4`` quotes the bench's run line with ``clk 0.892 ns``.
+   * - 26
+     - A power goal of 61.5 mW scaled release 1.0's leakage with the clock,
+       though leakage does not follow it, and left about 0.2 mW over
+       release 1.0's dynamic power scaled and its leakage as it was
+       (59.66 + 1.63 = 61.29 mW). Release 1.0's own last three layouts
+       spread by 0.8 mW, and each SLVT cell leaks about 57 nW, so the goal
+       could not be met.
+     - serious
+     - The goal is derived again as 63.0 mW: dynamic power of 56.43 mW
+       scaled to 59.66 mW, leakage with SLVT at its cap, and about 1 mW
+       for the faster cells and the spread (Specification, section Speed
+       grade).
+     - ``dmt-fast`` goals check.
+   * - 27
+     - The spare reach is 5% of the period. At 892 ps that is 44.6 ps, and
+       2.18 D + 0.014 D^2 = 44.6 gives 18.3 um, not 19.3 um. The pitch of
+       16.2 um guarantees only 19.2 um.
+     - minor
+     - The speed grade's spares use a reach of 18.3 um and a pitch of
+       15.12 um (56 rows).
+     - The spare check on the speed grade's layout against 18.3 um.
+   * - 28
+     - A clock of 893 ps signs off only 1.1198 GHz, below the 1.12 GHz of
+       the speed grade.
+     - minor
+     - The clock and the longest ``set_max_delay`` are 892 ps (1.121 GHz).
+     - ``dmt-fast`` sdc and slack checks.
+   * - 29
+     - With ``make signoff`` signing off only ``dmt-fast``, a change to a
+       shared file (the common settings, the shift constraints, a check
+       script) could break ``dmt-metal`` unseen, though release 1.3 remains
+       a product.
+     - minor
+     - ``make signoff`` signs off both ``dmt-metal`` and ``dmt-fast``, each
+       with its own checks.
+     - Release run ``release-1.4``: ``SIGNOFF PASS`` for both ``dmt-metal``
+       and ``dmt-fast``.
+   * - 30
+     - Outline and pin compatibility rested on the die area alone, which a
+       die of 200 by 136.9 um also meets (27,380 um2), and on a comparison
+       of abstracts by a script of the project, which would repeat the
+       frozen check of sign-off.
+     - minor
+     - ``dmt-fast`` has a ``[frozen]`` table from release 1.3's
+       ``final.def`` that keeps the ports, pins, pin order, outline and the
+       M8 and M9 layers, with the reason that logic, placement and the
+       clock tree are built again.
+     - ``dmt-fast`` frozen check.

@@ -668,3 +668,46 @@ the other lane registers get buffer trees. ``scripts/report_fanout.tcl``
 reports every lane register after global placement and after placement, and
 fails above 16. ``make fanout-routed`` runs it on the routed design
 (``build/dmt/final.def``) and fails as well when there is none.
+
+Speed grade
+-----------
+
+The speed grade of release 1.4 (Specification, section Speed grade) takes
+release 1.3's place in the cluster. Its outline, pins, pin order, macro
+placement and power grid are therefore release 1.3's, and the same scripts
+find and place them. The outline comes from ``CORE_FROZEN_UM`` and not from
+the synthesis at 892 ps, so a netlist that grows at the faster clock raises
+the utilization instead of the core. Placement, the clock tree, repair and
+routing are done again for 892 ps.
+
+The frozen check of sign-off holds the result to release 1.3's final
+layout. It keeps the ports, pins, pin order and outline and the M8 and M9
+layers, and leaves out logic, placement and the clock tree, which are built
+again.
+
+Spare cells of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade gets spare cells of release 1.2's mix, under the rules of
+section Spare cells (RVT, ties, names, marking, keep-outs and centre nodes
+in the dense tiles), so that it can take the same kind of fix in metal
+alone. The reach and the pitch are derived again for 892 ps. The budget is
+5% of the period, 44.6 ps, and the wire model of section Reach and pitch
+(delay in ps, D in um) is solved for D::
+
+  2.18 D + 0.014 D^2 = 44.6
+  D = (-2.18 + sqrt(2.18^2 + 4 x 0.014 x 44.6)) / (2 x 0.014) = 18.3 um
+
+No logic cell of the speed grade may be further than 18.3 um (Manhattan,
+centre to centre) from a spare of each kind. Release 1.2's pitch of 16.2 um
+guarantees only 16.2 + 3 = 19.2 um, a detour of 47.0 ps. With the spread
+of 3 um, the pitch is 18.3 - 3 = 15.3 um, rounded down to whole rows,
+which gives 15.12 um (56 rows of 0.27 um). The plain grid then guarantees
+15.12 + 3 = 18.12 um, and a tile with a centre node guarantees
+7.56 + 3 = 10.56 um.
+
+The spares of the speed grade are inserted during placement, after the
+first global placement and the scan stitching and before the clock tree.
+They are not added by an ECO on a routed layout as in release 1.2, so the
+clock tree, repair and routing are built around them. The spare check
+holds the speed grade's layout to the reach of 18.3 um.

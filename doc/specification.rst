@@ -193,6 +193,80 @@ path, the core's timing or its clocks (Interface, section Revision 2). The
 released RTL stays revision 1, because releases 1.0 to 1.2 are rebuilt from
 it, and revision 2 is a patch in ``eco/`` that the build applies to a copy.
 
+Speed grade (release 1.4)
+-------------------------
+
+Release 1.4 is a second product built beside release 1.3. It is revision 2
+of the block, with the same function, closed at 1.12 GHz for the faster GPU
+of the family. It goes into the same cluster slot as release 1.3. The RTL
+and the testbench are revision 2's, made from the same patches in
+``eco/``, and only the clock changes. Every cycle count therefore stays as
+it is. The lane latency is 11 cycles against the bound of 14, a level-4
+base triangle takes 153 cycles, and credits and resets behave as in
+revision 2. ``ID`` still reads 0x444D5402.
+
+The speed grade is a full implementation from synthesis at 892 ps, signed
+off by its own configuration ``dmt-fast``. Its limits against those of
+release 1.3:
+
+==========================================  ======================  ======================
+target                                      release 1.3             release 1.4
+==========================================  ======================  ======================
+core clock                                  943 ps                  892 ps (1.121 GHz)
+uncertainty, setup and hold                 28 ps, 8 ps             28 ps, 8 ps
+longest ``set_max_delay``                   943 ps                  892 ps
+port budget, ``bt_``                        420 ps                  420 ps
+port budget, ``cb_``                        500 ps                  500 ps
+port budget, ``vtx`` and ``tri`` ports      380 ps                  380 ps
+port budget, ring                           1.6 ns                  1.6 ns
+ring clock, scan shift                      4 ns, 10 ns             4 ns, 10 ns
+SRAM power for the static drop,             5 mW, 2 mW              5.3 mW, 2.12 mW
+256x128 and 128x64
+static drop per rail                        3%                      3%
+power at the workload (goal)                57.0 mW                 63.0 mW
+outline, pins, pin order, M8 and M9 straps  release 1.3's           release 1.3's
+insertion delay, skew                       350 ps, 80 ps           350 ps, 80 ps
+SLVT share                                  28%                     28%
+lane-register fanout                        16                      16
+spare reach, grid pitch                     19.3 um, 16.2 um        18.3 um, 15.12 um
+==========================================  ======================  ======================
+
+The clock is 892 ps because a period of 893 ps would sign off only
+1.1198 GHz, below the 1.12 GHz of the product. The resets and both clock
+crossings are bounded by one core period, as in release 1.3 (Clocks and
+resets, section Speed grade). The SRAM power for the static drop is scaled
+with the clock (5 x 943 / 892 = 5.29 mW and 2 x 943 / 892 = 2.11 mW,
+rounded up). The spare reach and pitch are derived in the floorplan
+document (Floorplan, section Speed grade).
+
+The port budgets stay in picoseconds. Most of the delay outside the block
+is the neighbour's clock-to-output and the wire along the cluster spine,
+and neither becomes shorter with the period. For example, the front end
+still delivers ``bt_data`` 420 ps after its clock edge. The block's own
+share of each port path therefore shrinks by the whole 51 ps.
+
+The power goal is derived from release 1.0 at the workload, which
+sign-off read as 58.06 mW with 1.63 mW of leakage (run record
+``release-1.0``):
+
+#. Dynamic power. Release 1.0's 58.06 - 1.63 = 56.43 mW scales with the
+   clock to 56.43 x 943 / 892 = 59.66 mW.
+#. Leakage. Leakage does not follow the clock, but it grows with the SLVT
+   share by about 57 nW for each SLVT cell at SS. In release 1.0, 14.61%
+   of its 74,308 cells were SLVT. At the cap of 28%, 9,950 more cells
+   would be SLVT, which adds about 0.57 mW, and the leakage reaches about
+   2.2 mW.
+#. Margin. The goal of 63.0 mW leaves about 1.1 mW (63.0 - 59.66 - 2.2)
+   for the faster cells that synthesis at 892 ps chooses and for the spread
+   between layouts, which was 0.8 mW among release 1.0's last three.
+
+The bench's core clock defaults to 943 ps, so the speed grade's design
+description passes ``+period_ns=0.892`` to every bench run. The workload
+run then gives the activity for power at 1.12 GHz, and the reset and ring
+runs see the new ratio of the two clocks. You can confirm the period in
+the run line that the bench prints at the start of each run, which reads
+``clk 0.892 ns``.
+
 Unit documents
 --------------
 
