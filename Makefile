@@ -89,6 +89,24 @@ signoff-all:
 	$(MAKE) metal-rtl-checks || status=1; \
 	exit $$status
 
+# The 1.12 GHz speed grade: revision 2's patched copy built from synthesis at 892 ps with the
+# released scripts, in a build folder of its own, with the settings that differ in flow/fast.mk.
+FAST_BUILD  ?= build/dmt_fast
+FAST_CONFIG ?= signoff/dmt_fast.toml
+FAST_SDC     = constraints/fast_func.sdc
+FAST_MAKE    = $(MAKE) --no-print-directory DMT_BUILD=$(FAST_BUILD) DMT_RTL="$(METAL_RTL)" \
+  DMT_SDC=$(FAST_SDC) DMT_SETTINGS="flow/fast.mk flow/config.mk flow/spare.mk" \
+  DMT_PLACE_HOOKS="flow/place_spares.tcl flow/spare_clusters.tcl"
+.PHONY: fast fast-place
+fast: metal-source eco-metal
+	$(FAST_MAKE) final
+	@echo "$(RELEASE_1_3_DEF_SHA256)  $(METAL_BUILD)/final.def" | sha256sum --check --status || \
+	  { echo "fast: FAIL $(METAL_BUILD)/final.def is not release 1.3's routed layout"; exit 1; }
+	cp $(METAL_BUILD)/final.def $(FAST_BUILD)/start.def
+
+fast-place: metal-source
+	$(FAST_MAKE) place
+
 # the own checks on revision 2's RTL and on its reference netlist
 METAL_CHECKS = build/checks_metal
 METAL_SWAP = $(foreach file,$(sort $(wildcard rtl/*.v)) tests/tb_pkg.sv tests/tb_prim_setup.sv tests/tb_ring_agent.sv tests/dmt_tb.sv,$(file)=$(METAL_SRC)/$(file))

@@ -1,5 +1,5 @@
 # dmt: sign-off configuration that follows the implementation
-include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml"]
+include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml", "signoff/dmt_modes.toml"]
 design = "design.json"
 
 [files]

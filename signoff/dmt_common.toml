@@ -1,12 +1,4 @@
-# dmt: implementation settings shared by the release layout and its ECOs
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# dmt: implementation settings shared by every configuration
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,5 +1,5 @@
 # dmt-metal: sign-off configuration of revision 2, made in metal alone on release 1.2
-include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml"]
+include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml", "signoff/dmt_modes.toml"]
 name = "dmt-metal"
 design = "eco/design.json"
 

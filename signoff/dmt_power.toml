@@ -1,5 +1,5 @@
 # dmt-power: sign-off configuration of the power recovery ECO on release 1.0
-include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml"]
+include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml", "signoff/dmt_modes.toml"]
 name = "dmt-power"
 design = "design.json"
 

@@ -1,5 +1,5 @@
 # dmt-spare: sign-off configuration of the spare-cell ECO on release 1.1
-include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml"]
+include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml", "signoff/dmt_modes.toml"]
 name = "dmt-spare"
 design = "design.json"
 
