@@ -13,7 +13,8 @@ OPENROAD ?= openroad
 SIGNOFF  ?= signoff
 
 DMT_ABS   := $(abspath $(DMT_BUILD))
-DMT_FLOW  := $(abspath flow/config.mk)
+DMT_SETTINGS ?= flow/config.mk
+DMT_FLOW  := $(abspath $(firstword $(DMT_SETTINGS)))
 DMT_STAMP := $(DMT_BUILD)/stamps
 DMT_REPORTS := $(DMT_ABS)/reports
 DMT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -61,7 +62,7 @@ $(DMT_BUILD)/synth.v: $(DMT_STAMP)/synth.hash
 	  $(OPENROAD) -exit -no_init -no_splash flow/unit_cells.tcl 2>&1 | grep "^units:"
 
 # floorplan: core size, pins, scan flops, macros, taps and power grid
-FLOORPLAN_INPUTS = $(DMT_BUILD)/synth.v $(DMT_SDC) flow/config.mk flow/core_size.tcl flow/post_floorplan.tcl \
+FLOORPLAN_INPUTS = $(DMT_BUILD)/synth.v $(DMT_SDC) $(DMT_SETTINGS) flow/core_size.tcl flow/post_floorplan.tcl \
   flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 floorplan: $(DMT_STAMP)/floorplan.done
 $(DMT_STAMP)/floorplan.hash: FORCE $(DMT_BUILD)/synth.v
@@ -73,9 +74,9 @@ $(DMT_STAMP)/floorplan.done: $(DMT_STAMP)/floorplan.hash
 	sha256sum $(ORFS_RESULTS)/2_floorplan.odb > $@
 
 # placement: global placement, lane cloning, scan stitching, repair, detailed placement and placed timing
-PLACE_INPUTS = $(DMT_STAMP)/floorplan.done flow/config.mk flow/post_global_place.tcl flow/lane_clone.tcl \
+PLACE_INPUTS = $(DMT_STAMP)/floorplan.done $(DMT_SETTINGS) flow/post_global_place.tcl flow/lane_clone.tcl \
   flow/scan_stitch.tcl flow/repair_limits.tcl flow/post_place_repair.tcl flow/repair_scan_enable.tcl \
-  flow/report_place.tcl scripts/report_fanout.tcl
+  flow/report_place.tcl scripts/report_fanout.tcl $(DMT_PLACE_HOOKS)
 place: $(DMT_STAMP)/place.done
 $(DMT_STAMP)/place.hash: FORCE $(DMT_STAMP)/floorplan.done
 	$(call stage_hash,$(PLACE_INPUTS))
@@ -143,7 +144,7 @@ check-floorplan: $(DMT_STAMP)/place.done
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # clock tree, with the SRAMs joined after it and repair against port budgets
-CTS_INPUTS = $(DMT_STAMP)/place.done flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/repair_limits.tcl \
+CTS_INPUTS = $(DMT_STAMP)/place.done $(DMT_SETTINGS) flow/pre_cts.tcl flow/post_cts.tcl flow/repair_limits.tcl \
   flow/repair_scan_enable.tcl flow/clock_balance.tcl flow/hold_report.tcl constraints/shift.sdc tools/repair_options.tcl
 cts: $(DMT_STAMP)/cts.done
 $(DMT_STAMP)/cts.hash: FORCE $(DMT_STAMP)/place.done
@@ -155,7 +156,7 @@ $(DMT_STAMP)/cts.done: $(DMT_STAMP)/cts.hash
 	sha256sum $(ORFS_RESULTS)/4_cts.odb > $@
 
 # global and detailed routing, fill
-ROUTE_INPUTS = $(DMT_STAMP)/cts.done flow/config.mk flow/repair_limits.tcl tools/repair_options.tcl
+ROUTE_INPUTS = $(DMT_STAMP)/cts.done $(DMT_SETTINGS) flow/repair_limits.tcl tools/repair_options.tcl
 route: $(DMT_STAMP)/route.done
 $(DMT_STAMP)/route.hash: FORCE $(DMT_STAMP)/cts.done
 	$(call stage_hash,$(ROUTE_INPUTS))
@@ -167,7 +168,7 @@ $(DMT_STAMP)/route.done: $(DMT_STAMP)/route.hash
 # ECO on the routed database: both modes on extracted wires, repair, incremental routing, then
 # the final DEF, netlist and merged GDS of the flow variant eco
 ORFS_ECO = $(DMT_ABS)/flow/results/asap7/dmt/eco
-ECO_INPUTS = $(DMT_STAMP)/route.done flow/config.mk flow/eco.tcl flow/eco_common.tcl flow/repair_limits.tcl \
+ECO_INPUTS = $(DMT_STAMP)/route.done $(DMT_SETTINGS) flow/eco.tcl flow/eco_common.tcl flow/repair_limits.tcl \
   flow/repair_scan_enable.tcl flow/hold_report.tcl flow/pre_final_report.tcl constraints/shift.sdc \
   tools/repair_options.tcl
 eco: $(DMT_STAMP)/eco.done
@@ -187,7 +188,7 @@ $(DMT_STAMP)/eco.done: $(DMT_STAMP)/eco.hash
 	sha256sum $(DMT_BUILD)/final.def > $@
 
 # final timing, limits, router markers and static drop of the layout that the ECO wrote
-FINAL_INPUTS = $(DMT_STAMP)/eco.done flow/config.mk flow/report_final.tcl constraints/shift.sdc
+FINAL_INPUTS = $(DMT_STAMP)/eco.done $(DMT_SETTINGS) flow/report_final.tcl constraints/shift.sdc
 final: $(DMT_STAMP)/final.done
 $(DMT_STAMP)/final.hash: FORCE $(DMT_STAMP)/eco.done
 	$(call stage_hash,$(FINAL_INPUTS))
@@ -245,7 +246,7 @@ SPARE_STAMP   := $(SPARE_BUILD)/stamps
 SPARE_RESULTS := $(SPARE_ABS)/flow/results/asap7/dmt/base
 RELEASE_1_1_DEF_SHA256 = d421e31bf1a610e43b28233bf9d6404c7a0f030ef406562da5b81baa271814ef
 ORFS_SPARE = $(ORFS) DMT_BUILD=$(SPARE_ABS) DMT_REPORTS=$(SPARE_ABS)/reports
-SPARE_INPUTS = $(POWER_STAMP)/eco_power.done flow/config.mk flow/spare.mk flow/eco_common.tcl flow/eco_spare.tcl \
+SPARE_INPUTS = $(POWER_STAMP)/eco_power.done flow/config.mk flow/spare.mk flow/eco_common.tcl flow/eco_spare.tcl flow/spare_clusters.tcl \
   flow/repair_limits.tcl flow/report_final.tcl constraints/shift.sdc tools/repair_options.tcl
 .PHONY: eco-spare
 eco-spare: $(SPARE_STAMP)/eco_spare.done
@@ -280,6 +281,7 @@ METAL_ABS     := $(abspath $(METAL_BUILD))
 METAL_LAYOUT_STAMP := $(METAL_BUILD)/stamps
 METAL_RESULTS := $(METAL_ABS)/flow/results/asap7/dmt/base
 RELEASE_1_2_DEF_SHA256 = 010f769d9988da14466b6e799b7c1fccbe938d36cac9ba7828ef5ef28e89e3fa
+RELEASE_1_3_DEF_SHA256 = 2885fb93ce945a003cf9dc0efba9338b1b832bd94888074de50bc3a4df377435
 ORFS_METAL = $(ORFS) DMT_BUILD=$(METAL_ABS) DMT_REPORTS=$(METAL_ABS)/reports
 METAL_LAYOUT_INPUTS = $(SPARE_STAMP)/eco_spare.done flow/config.mk flow/spare.mk flow/eco_common.tcl flow/eco_wiring.tcl \
   flow/eco_metal.tcl flow/repair_limits.tcl flow/report_final.tcl constraints/shift.sdc
@@ -375,7 +377,7 @@ spare-trial: $(SPARE_STAMP)/eco_spare.done
 	cp $(SPARE_TRIAL_RESULTS)/6_final.v $(SPARE_TRIAL_BUILD)/final.v
 	@printf '%s\n' \
 	  '# dmt-spare-trial: sign-off configuration of the spare inverter pair trial, written by make spare-trial' \
-	  'include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml"]' \
+	  'include = ["signoff/dmt.limits.toml", "signoff/dmt_common.toml", "signoff/dmt_modes.toml"]' \
 	  'name = "dmt-spare-trial"' \
 	  'design = "design.json"' \
 	  '' \
