@@ -19,12 +19,39 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} >> 
 report_checks -path_delay min -group_path_count 5 >> $reports/place_timing.rpt
 puts [format "place: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $wns $tns $hold]
 
-# every endpoint constrained and every register clocked; check_setup gives 1 when clean
+# every endpoint constrained; check_setup gives 1 when clean
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
-set checks {-unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+set checks {-unconstrained_endpoints -multiple_clock -loops -generated_clocks}
 if {![check_setup {*}$checks]} {
   check_setup -verbose {*}$checks
-  lappend failures "check_setup is not clean: unconstrained endpoints, unclocked registers or loops"
+  lappend failures "check_setup is not clean: unconstrained endpoints or loops"
+}
+
+# Every register clocked. A spare register has its clock tied low by its cluster's tie cell and
+# is the only kind that may have none.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked_report [sta::redirect_string_end]
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+set spare_clocks 0
+set unclocked 0
+foreach line [split $unclocked_report \n] {
+  if {![regexp {^\s+(\S+)/(\w+)$} $line -> inst_name pin_name]} continue
+  set inst [$block findInst $inst_name]
+  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+  if {$spare_prefix ne "" && [string match "${spare_prefix}c*_reg_*" $inst_name] && $net ne "NULL"
+      && [string match "${spare_prefix}c*_low_*" [$net getName]]} {
+    incr spare_clocks
+    continue
+  }
+  incr unclocked
+  puts "place: $inst_name/$pin_name has no clock"
+}
+if {$unclocked} {
+  lappend failures "$unclocked register clock pins have no clock"
+}
+if {$spare_clocks} {
+  puts "place: $spare_clocks spare registers with their clock tied low"
 }
 
 # macros placed, fixed, inside the core and apart

@@ -29,6 +29,62 @@ proc spare_kept_out {keepouts x y} {
   return 0
 }
 
+# the points that x y reaches by a straight move across an edge of a keep-out box, in the core
+proc spare_moves {keepouts x y margin core_lx core_ly core_ux core_uy} {
+  set moves {}
+  foreach box $keepouts {
+    lassign $box lx ly ux uy
+    foreach candidate [list [list [expr {$lx - $margin}] $y] [list [expr {$ux + $margin}] $y] \
+                            [list $x [expr {$ly - $margin}]] [list $x [expr {$uy + $margin}]]] {
+      lassign $candidate cx cy
+      lappend moves [list [expr {min(max($cx, $core_lx + $margin), $core_ux - $margin)}] \
+                          [expr {min(max($cy, $core_ly + $margin), $core_uy - $margin)}]]
+    }
+  }
+  return $moves
+}
+
+# Find the free point nearest x y and the length of the move to it, or nothing. A point that no
+# single move frees, such as one in two port strips at a corner of the core, moves out of the box
+# that holds it and then out of the next.
+proc spare_free_point {keepouts x y core_lx core_ly core_ux core_uy} {
+  set margin 1.0
+  if {![spare_kept_out $keepouts $x $y]} {
+    return [list $x $y 0.0]
+  }
+  set best {}
+  set best_move 1e9
+  set blocked {}
+  foreach candidate [spare_moves $keepouts $x $y $margin $core_lx $core_ly $core_ux $core_uy] {
+    lassign $candidate cx cy
+    if {[spare_kept_out $keepouts $cx $cy]} {
+      lappend blocked $candidate
+      continue
+    }
+    set move [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$move < $best_move} {
+      set best [list $cx $cy $move]
+      set best_move $move
+    }
+  }
+  if {$best ne {}} {
+    return $best
+  }
+  foreach first $blocked {
+    lassign $first fx fy
+    foreach candidate [spare_moves $keepouts $fx $fy $margin $core_lx $core_ly $core_ux $core_uy] {
+      lassign $candidate cx cy
+      if {[spare_kept_out $keepouts $cx $cy]} continue
+      set move [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$move < $best_move} {
+        set best [list $cx $cy $move]
+        set best_move $move
+      }
+    }
+  }
+  return $best
+}
+
 proc spare_is_logic {master} {
   expr {[$master getType] eq "CORE" && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}
 }
@@ -66,7 +122,7 @@ proc spare_mix {block db} {
 # tile of more than the mean logic density, kept off the macros, their halos and the strips in front
 # of pin edges. A node in a keep-out moves to the nearest free point, or is dropped if that is over
 # half a pitch away. Returns the sites as x, y and kind, and the logic area.
-proc spare_sites {block tag} {
+proc spare_sites {block halo tag} {
   set core [$block getCoreArea]
   set core_lx [spare_um $block [$core xMin]]
   set core_ly [spare_um $block [$core yMin]]
@@ -74,7 +130,7 @@ proc spare_sites {block tag} {
   set core_uy [spare_um $block [$core yMax]]
 
   # keep out macros with their halos, and a strip in front of each macro's pin edge
-  lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+  lassign $halo halo_x halo_y
   set strip $::env(SPARE_PIN_STRIP_UM)
   set keepouts {}
   set macro_boxes {}
@@ -170,43 +226,81 @@ proc spare_sites {block tag} {
   puts [format "$tag: grid %d x %d nodes at %.1f um, mean logic density %.1f%%, %d denser tiles" \
     [expr {$columns + 1}] [expr {$rows + 1}] $pitch [expr {100 * $mean_density}] $dense_tiles]
 
-  # move nodes out of the keep-outs
-  set margin 1.0
+  # move nodes out of the keep-outs, dropping those that would move over half a pitch
   set sites {}
   set dropped 0
   foreach node $nodes {
     lassign $node x y kind
-    set best {}
-    set best_move 1e9
-    if {![spare_kept_out $keepouts $x $y]} {
-      set best [list $x $y]
-      set best_move 0.0
-    }
-    if {$best eq {}} {
-      foreach box $keepouts {
-        lassign $box lx ly ux uy
-        foreach candidate [list [list [expr {$lx - $margin}] $y] [list [expr {$ux + $margin}] $y] \
-                                [list $x [expr {$ly - $margin}]] [list $x [expr {$uy + $margin}]]] {
-          lassign $candidate cx cy
-          set cx [expr {min(max($cx, $core_lx + $margin), $core_ux - $margin)}]
-          set cy [expr {min(max($cy, $core_ly + $margin), $core_uy - $margin)}]
-          if {[spare_kept_out $keepouts $cx $cy]} continue
-          set move [expr {abs($cx - $x) + abs($cy - $y)}]
-          if {$move < $best_move} {
-            set best [list $cx $cy]
-            set best_move $move
-          }
-        }
-      }
-    }
-    if {$best eq {} || $best_move > $pitch / 2} {
+    set free [spare_free_point $keepouts $x $y $core_lx $core_ly $core_ux $core_uy]
+    if {$free eq {} || [lindex $free 2] > $pitch / 2} {
       incr dropped
       continue
     }
-    lappend sites [concat $best $kind]
+    lappend sites [list [lindex $free 0] [lindex $free 1] $kind]
   }
   puts "$tag: [llength $sites] clusters, $dropped nodes dropped in keep-outs"
-  list $sites $logic_area
+  list $sites $logic_area $keepouts
+}
+
+# Add sites where placed logic lies further than the bound from every site, farthest first. Nodes
+# dropped beside the macros leave such gaps, and the cells that the later steps add there would
+# have no spare within the reach. Logic is taken in bins of 2 um, and distances are Manhattan.
+proc spare_cover {block sites keepouts bound tag} {
+  set core [$block getCoreArea]
+  set core_lx [spare_um $block [$core xMin]]
+  set core_ly [spare_um $block [$core yMin]]
+  set core_ux [spare_um $block [$core xMax]]
+  set core_uy [spare_um $block [$core yMax]]
+  set bin 2.0
+
+  # find the bins that hold logic
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if {![spare_is_logic [$inst getMaster]]} continue
+    set box [$inst getBBox]
+    set column [expr {int(([spare_um $block [$box xCenter]] - $core_lx) / $bin)}]
+    set row [expr {int(([spare_um $block [$box yCenter]] - $core_ly) / $bin)}]
+    dict set occupied $column,$row [list [expr {$core_lx + ($column + 0.5) * $bin}] [expr {$core_ly + ($row + 0.5) * $bin}]]
+  }
+  set points [dict values $occupied]
+  set nearest {}
+  foreach point $points {
+    lassign $point x y
+    set distance 1e9
+    foreach site $sites {
+      lassign $site sx sy
+      set distance [expr {min($distance, abs($sx - $x) + abs($sy - $y))}]
+    }
+    lappend nearest $distance
+  }
+
+  # add a site at the farthest bin until every bin is within the bound
+  set added 0
+  set unplaced 0
+  while {[llength $points]} {
+    set worst [tcl::mathfunc::max {*}$nearest]
+    if {$worst <= $bound} break
+    set index [lsearch -exact -real $nearest $worst]
+    lassign [lindex $points $index] x y
+    set free [spare_free_point $keepouts $x $y $core_lx $core_ly $core_ux $core_uy]
+    if {$free eq {}} {
+      lset nearest $index 0.0
+      incr unplaced
+      continue
+    }
+    lassign $free cx cy
+    lappend sites [list $cx $cy cover]
+    incr added
+    set index 0
+    foreach point $points {
+      lassign $point x y
+      lset nearest $index [expr {min([lindex $nearest $index], abs($cx - $x) + abs($cy - $y))}]
+      incr index
+    }
+  }
+  puts [format "$tag: %d clusters added where logic lay over %.2f um from every cluster, %d bins with no free point" \
+    $added $bound $unplaced]
+  return $sites
 }
 
 # Add a cluster at each site, every input tied to a tie cell of its cluster with no cell split over
