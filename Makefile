@@ -10,11 +10,12 @@ METAL_BUILD    ?= build/dmt_metal
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 
-.PHONY: all bench coverage model ci signoff signoff-all check-releases check-layout check-power check-spare-layout check-spares \
+.PHONY: all bench coverage model ci ci-released ci-fast signoff signoff-all check-releases check-layout check-power check-spare-layout check-spares \
+  check-fast-layout \
   check-routed fanout-routed gated-reset check-views proofs check-metal-layout metal-rtl-checks \
   check-metal-spares
 
-all: final eco-power eco-spare eco-metal metal-synth
+all: final eco-power eco-spare eco-metal metal-synth fast
 
 # testbench on the RTL, with the lock and design checks ahead of it
 bench:
@@ -32,8 +33,18 @@ model:
 # read, revision 2's bench against both revisions, the levels set, the mixed
 # set from random start states, the flow through global placement, the reset
 # reach, equivalence of the placed netlist, the early constraint checks and
-# the floorplan check
-ci: bench coverage model
+# the floorplan check; beside them, the speed grade's steps
+CI_FAST_CPUS ?= 7-14
+ci:
+	@mkdir -p build
+	$(MAKE) ci-fast FLOW_CPUS=$(CI_FAST_CPUS) > build/ci_fast.log 2>&1 & fast=$$!; \
+	status=0; \
+	$(MAKE) ci-released || status=1; \
+	wait $$fast || { echo "ci: the speed grade's steps failed"; status=1; }; \
+	cat build/ci_fast.log; \
+	exit $$status
+
+ci-released: bench coverage model
 	signoff validate $(POWER_CONFIG)
 	signoff validate $(SPARE_CONFIG)
 	signoff validate $(METAL_CONFIG)
@@ -46,19 +57,27 @@ ci: bench coverage model
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# the speed grade's configuration read and its lock check, its flow through global placement,
+# the floorplan check and the early constraint checks on the placed design
+ci-fast:
+	signoff validate $(FAST_CONFIG)
+	signoff run $(FAST_CONFIG) --only lock --out build/signoff_fast_lock
+	$(MAKE) fast-place
+	$(FAST_MAKE) check-floorplan
+	signoff run $(FAST_CONFIG) --early $(FAST_BUILD)/place.def --out build/signoff_fast_early
+
 # proofs of branches that no bench run reaches, each also run on a copy of
 # the RTL with its guard weakened, where it must fail
 proofs:
 	PROOF_CPUS=$(FLOW_CPUS) formal/run_proofs.sh
 
-# Release 1.3: the layouts of releases 1.0, 1.1 and 1.2 built again and held to their releases'
-# sha256, revision 2 made on release 1.2 in metal alone, its netlist proved against the synthesis
-# of the patched RTL and run in the patched bench, then the whole sign-off run of dmt-metal with
-# the own checks on its layout and on revision 2's RTL and netlist (SIGNOFF_FLAGS=--record keeps
-# its figures).
+# Release 1.4: the layouts of releases 1.0 to 1.3 built again and held to their releases' sha256,
+# revision 2's netlist proved against the synthesis of the patched RTL and run in the patched bench,
+# the whole sign-off runs of both products, dmt-metal and dmt-fast, with the own checks on each
+# layout and on revision 2's RTL (SIGNOFF_FLAGS=--record keeps their figures).
 RTL_CHECKS = gated-reset levels four-state proofs
 signoff:
-	$(MAKE) eco-metal metal-synth
+	$(MAKE) eco-metal metal-synth fast
 	status=0; \
 	$(MAKE) check-releases || status=1; \
 	$(MAKE) equivalence-metal || status=1; \
@@ -66,11 +85,13 @@ signoff:
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-metal-layout || status=1; \
 	$(MAKE) metal-rtl-checks || status=1; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-fast-layout || status=1; \
 	exit $$status
 
-# all four releases signed off, each with the own checks on its layout
+# all five configurations signed off, each with the own checks on its layout
 signoff-all:
-	$(MAKE) eco-metal metal-synth
+	$(MAKE) eco-metal metal-synth fast
 	status=0; \
 	$(MAKE) check-releases || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -87,6 +108,8 @@ signoff-all:
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-metal-layout || status=1; \
 	$(MAKE) metal-rtl-checks || status=1; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-fast-layout || status=1; \
 	exit $$status
 
 # The 1.12 GHz speed grade: revision 2's patched copy built from synthesis at 892 ps with the
@@ -126,11 +149,24 @@ check-metal-layout:
 	$(MAKE) check-metal-spares || status=1; \
 	exit $$status
 
-# the routed layouts of releases 1.0, 1.1 and 1.2, byte for byte
+# the own checks on the speed grade's layout and its synthesis: floorplan and scan, fanout, scan
+# shift, SLVT share, insertion and skew, spares against its reach, and the reset reach
+FAST_CHECKS = build/checks_fast
+check-fast-layout:
+	status=0; \
+	$(MAKE) check-layout LAYOUT_BUILD=$(FAST_BUILD) LAYOUT_CHECKS=$(FAST_CHECKS) LAYOUT_SIGNOFF=build/signoff/dmt-fast \
+	  ROUTED_NETLIST=$(FAST_BUILD)/synth.v CLOCK_SDC=$(FAST_SDC) || status=1; \
+	$(MAKE) check-spares SPARE_LAYOUT_DEF=$(FAST_BUILD)/final.def SPARE_SETTINGS="flow/spare.mk flow/fast.mk" \
+	  SPARE_BAD=$(FAST_CHECKS)/spares_bad || status=1; \
+	$(MAKE) gated-reset GATED_RESET_NETLIST=$(FAST_BUILD)/synth.v || status=1; \
+	exit $$status
+
+# the routed layouts of releases 1.0 to 1.3, byte for byte
 check-releases:
 	echo "$(RELEASE_1_0_DEF_SHA256)  $(DMT_BUILD)/final.def" | sha256sum --check
 	echo "$(RELEASE_1_1_DEF_SHA256)  $(POWER_BUILD)/final.def" | sha256sum --check
 	echo "$(RELEASE_1_2_DEF_SHA256)  $(SPARE_BUILD)/final.def" | sha256sum --check
+	echo "$(RELEASE_1_3_DEF_SHA256)  $(METAL_BUILD)/final.def" | sha256sum --check
 
 # the own checks that read a layout, on the one in LAYOUT_BUILD with the sign-off run in LAYOUT_SIGNOFF
 LAYOUT_CHECKS  ?= build/checks
@@ -156,15 +192,16 @@ check-spare-layout:
 
 # the spare cells of the spare-cell ECO, after the check has rejected a layout with five faults
 SPARE_LAYOUT_DEF ?= $(SPARE_BUILD)/final.def
-SPARE_BAD = build/checks_spare/bad
+SPARE_BAD ?= build/checks_spare/bad
+SPARE_SETTINGS ?= flow/spare.mk
 check-spares:
 	@test -f $(SPARE_LAYOUT_DEF) || { echo "spares: FAIL no spare layout $(SPARE_LAYOUT_DEF)"; exit 1; }
 	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
-	@SPARE_GOOD_DEF=$(SPARE_LAYOUT_DEF) SPARE_BAD_DEF=$(SPARE_BAD)/spare_bad.def \
+	@SPARE_GOOD_DEF=$(SPARE_LAYOUT_DEF) SPARE_BAD_DEF=$(SPARE_BAD)/spare_bad.def SPARE_SETTINGS="$(SPARE_SETTINGS)" \
 	  openroad -exit -no_init -no_splash tests/cases/spare_bad_layout.tcl > $(SPARE_BAD)/plant.log 2>&1 || \
 	  { cat $(SPARE_BAD)/plant.log; echo "check-spares: FAILED, the bad layout was not written"; exit 1; }
 	@grep "^spare-bad:" $(SPARE_BAD)/plant.log
-	@SPARE_DEF=$(SPARE_BAD)/spare_bad.def openroad -exit -no_init -no_splash scripts/check_spares.tcl \
+	@SPARE_DEF=$(SPARE_BAD)/spare_bad.def SPARE_SETTINGS="$(SPARE_SETTINGS)" openroad -exit -no_init -no_splash scripts/check_spares.tcl \
 	  > $(SPARE_BAD)/check.log 2>&1 && \
 	  { cat $(SPARE_BAD)/check.log; echo "check-spares: FAILED, the check passed the bad layout"; exit 1; }; \
 	  for finding in "spare_c[0-9]*_[a-z0-9]*_[0-9]* input [A-Z0-9]* has no net" \
@@ -174,7 +211,7 @@ check-spares:
 	      { cat $(SPARE_BAD)/check.log; echo "check-spares: FAILED, the bad layout was not rejected for '$$finding'"; exit 1; }; \
 	  done; \
 	  echo "check-spares: the bad layout in $(SPARE_BAD) was rejected for all five faults, as it must be"
-	SPARE_DEF=$(SPARE_LAYOUT_DEF) openroad -exit -no_init -no_splash scripts/check_spares.tcl
+	SPARE_DEF=$(SPARE_LAYOUT_DEF) SPARE_SETTINGS="$(SPARE_SETTINGS)" openroad -exit -no_init -no_splash scripts/check_spares.tcl
 
 # the spare cells after revision 2's change in metal, after the check has rejected a patched
 # layout with an unlisted spare wired in and a used spare taken off its net
@@ -202,9 +239,10 @@ check-metal-spares:
 	SPARE_DEF=$(METAL_SPARE_DEF) SPARE_PATCH_LIST=$(METAL_SPARE_LIST) openroad -exit -no_init -no_splash scripts/check_spares.tcl
 
 # the floorplan and scan check again, on the routed design
-LAYOUT_BUILD ?= build/dmt
+LAYOUT_BUILD   ?= build/dmt
+ROUTED_NETLIST ?= build/dmt/synth.v
 check-routed:
-	CHECK_DEF=$(LAYOUT_BUILD)/final.def CHECK_NETLIST=build/dmt/synth.v \
+	CHECK_DEF=$(LAYOUT_BUILD)/final.def CHECK_NETLIST=$(ROUTED_NETLIST) \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # lane-register fanout on the routed design, at most 16 loads on each lane register's own net
@@ -231,14 +269,16 @@ gated-reset:
 
 # sign-off slack by mode and corner on revision 2's layout, which the views are held to;
 # after a whole run, VIEWS_SLACK=build/signoff/dmt-metal takes its report instead
-VIEWS_SLACK ?= build/signoff_slack
-$(VIEWS_SLACK)/report.json: $(METAL_BUILD)/final.def
-	signoff run $(METAL_CONFIG) --only slack -j $(SIGNOFF_CORES) --out $(VIEWS_SLACK)
+VIEWS_SLACK  ?= build/signoff_slack
+VIEWS_CONFIG ?= $(METAL_CONFIG)
+VIEWS_LAYOUT ?= $(METAL_BUILD)
+$(VIEWS_SLACK)/report.json: $(VIEWS_LAYOUT)/final.def
+	signoff run $(VIEWS_CONFIG) --only slack -j $(SIGNOFF_CORES) --out $(VIEWS_SLACK)
 
 # the hand-off views read back, after the check has rejected an abstract with four faults
 PYTHON_EXE ?= python3
 VIEWS_DIR ?= build/views
-VIEWS_BAD = build/checks/views_bad
+VIEWS_BAD ?= $(VIEWS_DIR)_bad
 VIEW_FILES = dmt.gds dmt.lef dmt.v dmt_SS.lib dmt_FF.lib dmt_SS.spef dmt_FF.spef dmt_func.sdc dmt_shift.sdc
 check-views: $(VIEWS_SLACK)/report.json
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
@@ -252,7 +292,7 @@ check-views: $(VIEWS_SLACK)/report.json
 	  done; \
 	  echo "check-views: the bad abstract in $(VIEWS_BAD) was rejected for all four faults, as it must be"
 	taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --signoff $(VIEWS_SLACK)/report.json \
-	  --layout $(METAL_BUILD)/final.def
+	  --layout $(VIEWS_LAYOUT)/final.def
 
 include tools/flow.mk
 include tools/checks.mk

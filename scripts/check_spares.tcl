@@ -11,16 +11,24 @@ proc give_up {text} {
   exit 1
 }
 
-# read a setting of the spare-cell ECO, joining continued lines
+# Read a setting of the spares, joining continued lines. SPARE_SETTINGS lists the files that
+# set them, and a later file's value wins.
 proc spare_setting {name} {
-  set stream [open [file join $::root flow spare.mk]]
-  set text [read $stream]
-  close $stream
-  regsub -all {\\\n\s*} $text " " text
-  if {![regexp -line "^export\\s+$name\\s*\\??=\\s*(.*)$" $text -> value]} {
-    give_up "flow/spare.mk sets no $name"
+  set found 0
+  foreach file $::settings_files {
+    set stream [open [file join $::root $file]]
+    set text [read $stream]
+    close $stream
+    regsub -all {\\\n\s*} $text " " text
+    foreach {line setting} [regexp -all -inline -line "^export\\s+$name\\s*\\??=\\s*(.*)$" $text] {
+      set value [string trim $setting]
+      set found 1
+    }
   }
-  string trim $value
+  if {!$found} {
+    give_up "[join $::settings_files {, }] set no $name"
+  }
+  return $value
 }
 
 # centre of an instance in half database units, to stay in integers
@@ -170,7 +178,11 @@ if {![info exists ::env(SPARE_DEF)] || ![file readable $::env(SPARE_DEF)]} {
   give_up "no readable layout in SPARE_DEF"
 }
 set def $::env(SPARE_DEF)
-puts "spares: $def against flow/spare.mk"
+set settings_files {flow/spare.mk}
+if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
+  set settings_files $::env(SPARE_SETTINGS)
+}
+puts "spares: $def against [join $settings_files {, }]"
 set patch_list ""
 if {[info exists ::env(SPARE_PATCH_LIST)] && $::env(SPARE_PATCH_LIST) ne ""} {
   set patch_list $::env(SPARE_PATCH_LIST)
