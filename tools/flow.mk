@@ -322,22 +322,33 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 # through a clock gate held open by scan_en and keeps the gates' enable checks; sta does neither.
 export VIEWS_TIMER = $(LAYPNR) -no_splash -exit
 VIEWS_RUN = taskset -c $(FLOW_CPUS) $(LAYPNR) -no_splash -exit flow/views.tcl
+# Views of one product: its layout in VIEWS_LAYOUT and its functional constraints in VIEWS_SDC_FUNC.
+# make views writes release 1.3's into build/views and the speed grade's into build/views_fast.
+VIEWS_LAYOUT   ?= $(METAL_BUILD)
+VIEWS_SDC_FUNC ?= $(DMT_SDC)
+.PHONY: product-views
 views: $(METAL_LAYOUT_STAMP)/eco_metal.done
+	$(MAKE) --no-print-directory fast
+	$(MAKE) --no-print-directory product-views
+	$(MAKE) --no-print-directory product-views VIEWS_LAYOUT=$(FAST_BUILD) VIEWS_SDC_FUNC=$(FAST_SDC) \
+	  VIEWS_DIR=build/views_fast VIEWS_SLACK=build/signoff_slack_fast VIEWS_CONFIG=$(FAST_CONFIG)
+
+product-views:
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
-	cp $(METAL_BUILD)/final.gds $(VIEWS_DIR)/dmt.gds
-	cp $(METAL_BUILD)/final.v $(VIEWS_DIR)/dmt.v
-	grep -v "^set_driving_cell" $(DMT_SDC) > $(VIEWS_WORK)/func_models.sdc
-	VIEWS_CORNER=SS VIEWS_EXTRACT=1 VIEWS_DEF=$(METAL_BUILD)/final.def VIEWS_DIR=$(VIEWS_DIR) \
+	cp $(VIEWS_LAYOUT)/final.gds $(VIEWS_DIR)/dmt.gds
+	cp $(VIEWS_LAYOUT)/final.v $(VIEWS_DIR)/dmt.v
+	grep -v "^set_driving_cell" $(VIEWS_SDC_FUNC) > $(VIEWS_WORK)/func_models.sdc
+	VIEWS_CORNER=SS VIEWS_EXTRACT=1 VIEWS_DEF=$(VIEWS_LAYOUT)/final.def VIEWS_DIR=$(VIEWS_DIR) \
 	  taskset -c $(FLOW_CPUS) $(OPENROAD) -exit -no_init -no_splash flow/views.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
 	  || { tail -5 $(VIEWS_WORK)/spef.log; exit 1; }
 	cp $(VIEWS_DIR)/dmt_SS.spef $(VIEWS_DIR)/dmt_FF.spef
-	VIEWS_CORNER=SS VIEWS_LEF=1 VIEWS_DEF=$(METAL_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
+	VIEWS_CORNER=SS VIEWS_LEF=1 VIEWS_DEF=$(VIEWS_LAYOUT)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/SS.log 2>&1 || { tail -5 $(VIEWS_WORK)/SS.log; exit 1; }
-	VIEWS_CORNER=FF VIEWS_DEF=$(METAL_BUILD)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
+	VIEWS_CORNER=FF VIEWS_DEF=$(VIEWS_LAYOUT)/final.def VIEWS_SDC=$(VIEWS_WORK)/func_models.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/FF.log 2>&1 || { tail -5 $(VIEWS_WORK)/FF.log; exit 1; }
-	VIEWS_CORNER=SS VIEWS_DEF=$(METAL_BUILD)/final.def VIEWS_SDC=$(DMT_SDC) VIEWS_WRITE_SDC=dmt_func.sdc \
+	VIEWS_CORNER=SS VIEWS_DEF=$(VIEWS_LAYOUT)/final.def VIEWS_SDC=$(VIEWS_SDC_FUNC) VIEWS_WRITE_SDC=dmt_func.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/func_sdc.log 2>&1 || { tail -5 $(VIEWS_WORK)/func_sdc.log; exit 1; }
-	VIEWS_CORNER=SS VIEWS_DEF=$(METAL_BUILD)/final.def VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=dmt_shift.sdc \
+	VIEWS_CORNER=SS VIEWS_DEF=$(VIEWS_LAYOUT)/final.def VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=dmt_shift.sdc \
 	  VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_WORK)/shift_sdc.log 2>&1 || { tail -5 $(VIEWS_WORK)/shift_sdc.log; exit 1; }
 	@grep -h "^views: wrote" $(VIEWS_WORK)/*.log
 	@for view in dmt.gds dmt.lef dmt.v dmt_SS.lib dmt_FF.lib dmt_SS.spef dmt_FF.spef dmt_func.sdc dmt_shift.sdc; do \
@@ -346,8 +357,8 @@ views: $(METAL_LAYOUT_STAMP)/eco_metal.done
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(VIEWS_DIR)
 
 # a small picture of the layout, from the final DEF where there is one
-PICTURE_DEF = $(firstword $(wildcard $(METAL_BUILD)/final.def $(SPARE_BUILD)/final.def $(POWER_BUILD)/final.def \
-  $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
+PICTURE_DEF = $(firstword $(wildcard $(FAST_BUILD)/final.def $(METAL_BUILD)/final.def $(SPARE_BUILD)/final.def \
+  $(POWER_BUILD)/final.def $(DMT_BUILD)/final.def) $(DMT_BUILD)/place.def)
 PICTURE_PATCH_LIST = $(if $(findstring $(METAL_BUILD)/,$(PICTURE_DEF)),$(METAL_BUILD)/patch_list.tsv)
 picture:
 	@test -f $(PICTURE_DEF) || { echo "picture: no layout in $(DMT_BUILD)"; exit 1; }
