@@ -45,7 +45,7 @@ report_state before
 set mix [spare_mix $block $db]
 set tie_master [dict get $mix tie_master]
 set ties_per_cluster [dict get $mix ties]
-lassign [spare_sites $block eco-spare] sites logic_area
+lassign [spare_sites $block $::env(MACRO_PLACE_HALO) eco-spare] sites logic_area
 set core_ly [um [[$block getCoreArea] yMin]]
 
 # Take out whole runs of fill, nearest first, until they hold twice the cluster's width and one
