@@ -107,6 +107,18 @@ release 1.2's (``build/dmt_spare/``, with ``check-spares``), and the RTL
 checks on the released RTL. The power and spare ECOs leave the RTL and the
 synthesized netlist as they are.
 
+The speed grade of release 1.4 has the same RTL as release 1.3, so the
+checks of revision 2's RTL serve both products and run once. On the speed
+grade's own layout (``build/dmt_fast/``) ``make signoff`` runs ``make
+check-fast-layout``: the five checks that read a layout, with the clock
+check on the speed grade's constraints (``constraints/fast_func.sdc``) and
+its sign-off extraction, ``check-spares`` on its spares, and
+``gated-reset`` on its synthesized netlist (``build/dmt_fast/synth.v``),
+logs in ``build/checks_fast/``. The spare check then reads
+``flow/spare.mk`` and, after it, ``flow/fast.mk``, whose reach of 18.3 um
+and pitch of 15.12 um replace release 1.2's (``SPARE_SETTINGS`` names the
+files, and a later file's value wins).
+
 The placement stage also reports the lane-register fanout of the first
 global placement, before cloning. That report records the count that
 cloning starts from and is not judged, so its line reads ``fanout: report
@@ -236,7 +248,8 @@ Spare cells
 -----------
 
 ``scripts/check_spares.tcl`` is OpenROAD Tcl. It reads the routed DEF and
-the settings in ``flow/spare.mk``, finds the spares and tie cells by their
+the settings in ``flow/spare.mk`` (or the files that ``SPARE_SETTINGS``
+lists), finds the spares and tie cells by their
 names (Floorplan, section Spare cells) and fails where
 
 - a spare input is not on a tie net of its own cluster, a tie net has more
@@ -249,7 +262,8 @@ names (Floorplan, section Spare cells) and fails where
 - a cluster misses part of its mix, a spare has another cell than its
   kind's, or a spare or tie cell is not placed as FIXED,
 - the largest Manhattan distance from a logic cell's centre to the nearest
-  spare of some kind is above the reach of 19.3 um.
+  spare of some kind is above the reach (19.3 um for release 1.2, 18.3 um
+  for the speed grade).
 
 A logic cell is every placed standard cell other than the spares, their
 ties, fill, decap and taps. The check prints, for every kind, its cell, its
