@@ -119,7 +119,7 @@ FAST_CONFIG ?= signoff/dmt_fast.toml
 FAST_SDC     = constraints/fast_func.sdc
 FAST_MAKE    = $(MAKE) --no-print-directory DMT_BUILD=$(FAST_BUILD) DMT_RTL="$(METAL_RTL)" \
   DMT_SDC=$(FAST_SDC) DMT_SETTINGS="flow/fast.mk flow/config.mk flow/spare.mk" \
-  DMT_PLACE_HOOKS="flow/place_spares.tcl flow/spare_clusters.tcl"
+  DMT_PLACE_HOOKS="flow/place_spares.tcl flow/spare_clusters.tcl flow/setup_band.tcl flow/units.tcl"
 .PHONY: fast fast-place
 fast: metal-source eco-metal
 	$(FAST_MAKE) final

@@ -9,5 +9,8 @@ export SPARE_PITCH_UM = 15.12
 export SPARE_REACH_UM = 18.3
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DMT_FLOW)/place_spares.tcl
 
+# setup folded into its band after the first global placement
+export POST_GLOBAL_PLACE_TCL = $(DMT_FLOW)/setup_band.tcl
+
 # The stock flow clears the floorplan's variables before placement, the macros' halo among them.
 export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
