@@ -13,7 +13,9 @@ hold covers the shift mode as well. The power ECO runs start from release
 included, and their power is sign-off's at the workload unless marked as
 an estimate. The spare-cell runs start from release 1.1's routed layout,
 and their area is the flow's as well, tie cells left out. The metal run
-starts from release 1.2's routed layout and changes wires alone.
+starts from release 1.2's routed layout and changes wires alone. The
+speed grade's runs (``fast-``) are timed at 892 ps; their slack marked
+``flow`` is the flow's own on its extraction, the others are sign-off's.
 
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 run                stage reached         WNS         TNS          hold    overflow  DRC   area
@@ -56,6 +58,20 @@ run                stage reached         WNS         TNS          hold    overfl
                    whole sign-off                                                         52 nets rerouted, PASS
 `release-1.3`_     release sign-off      +2.3        0            +7.6    --        0     same layout as metal-1,
                    of revision 2                                                          PASS with the record
+`fast-1`_          speed grade, whole    +14.3       0            +7.4    113       0     11,092.1 um2, 59.7%, 62.103
+                   sign-off, no spares                                                    mW, record failed (no rows)
+`fast-2`_          GDS, spares at        +11.3 flow  0            +9.1    --        0     160 clusters, spare reach
+                   placement                                                              22.14 um, failed
+`fast-3`_          GDS, corner nodes     +11.3 flow  0            +10.0   --        0     162 clusters, spare reach
+                                                                                          19.68 um, failed
+`fast-4`_          GDS, clusters over    +7.4 flow   0            +10.1   --        0     164 clusters, spare reach
+                   gaps                                                                   15.55 um
+`fast-5`_          speed grade, whole    +16.7       0            +7.6    120       0     11,511.7 um2, 61.3%, 62.287
+                   sign-off                                                               mW, PASS, setup band failed
+`fast-6`_          GDS, setup folded     +6.8 flow   0            +10.1   545       0     setup 98% in band
+`fast-7`_          GDS, setup mirrored   +13.5 flow  0            +9.9    787       0     setup 100% in band
+`fast-8`_          GDS, mirrored and     +15.5 flow  0            +6.7    61        0     setup 91% in band
+                   spread
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -88,6 +104,14 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _release-1.2: release-1.2.rst
 .. _metal-1: metal-1.rst
 .. _release-1.3: release-1.3.rst
+.. _fast-1: fast-1.rst
+.. _fast-2: fast-2.rst
+.. _fast-3: fast-3.rst
+.. _fast-4: fast-4.rst
+.. _fast-5: fast-5.rst
+.. _fast-6: fast-6.rst
+.. _fast-7: fast-7.rst
+.. _fast-8: fast-8.rst
 
 Stage times
 -----------
