@@ -72,6 +72,8 @@ run                stage reached         WNS         TNS          hold    overfl
 `fast-7`_          GDS, setup mirrored   +13.5 flow  0            +9.9    787       0     setup 100% in band
 `fast-8`_          GDS, mirrored and     +15.5 flow  0            +6.7    61        0     setup 91% in band
                    spread
+`fast-9`_          speed grade, whole    +22.7       0            +6.5    61        0     11,500.3 um2, 61.3%, 62.325
+                   sign-off                                                               mW, PASS with the record
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -112,6 +114,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _fast-6: fast-6.rst
 .. _fast-7: fast-7.rst
 .. _fast-8: fast-8.rst
+.. _fast-9: fast-9.rst
 
 Stage times
 -----------

@@ -17,6 +17,24 @@ dmt,setup_slack_ns,0.018843
 dmt,synth_cells,64189
 dmt,timed_endpoints,54458
 dmt,wire_length_um,437694
+dmt-fast,bench_credit_return_limit_cycles,2
+dmt-fast,bench_l4_triangle_cycles,153
+dmt-fast,bench_lane_latency_cycles,11
+dmt-fast,bench_steady_end_ns,5664.6
+dmt-fast,bench_steady_start_ns,2935.1
+dmt-fast,cell_area_um2,11500.3
+dmt-fast,core_area_um2,25875.5
+dmt-fast,die_area_um2,27378.7
+dmt-fast,excepted_endpoints,90
+dmt-fast,exceptions,9
+dmt-fast,hold_slack_ns,0.006496
+dmt-fast,max_delays_ns,0.892
+dmt-fast,period_ns,0.892
+dmt-fast,power_mw,62.3249
+dmt-fast,setup_slack_ns,0.022692
+dmt-fast,synth_cells,64009
+dmt-fast,timed_endpoints,54458
+dmt-fast,wire_length_um,448368
 dmt-metal,bench_credit_return_limit_cycles,2
 dmt-metal,bench_l4_triangle_cycles,153
 dmt-metal,bench_lane_latency_cycles,11
