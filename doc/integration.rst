@@ -2,7 +2,9 @@ Integration
 ===========
 
 ``dmt`` is delivered as one flat hard macro for each graphics processing
-cluster. This document gives what you need to place, power, clock and
+cluster, in two products of revision 2: release 1.3 at 1.06 GHz and its
+speed grade, release 1.4, at 1.12 GHz (section The speed grade (release
+1.4)). This document gives what you need to place, power, clock and
 connect it. The ports and their protocols are specified in the interface
 document (Interface), and the port budgets in the clocking document (Clocks
 and resets, section Port budgets). Figures name the run that gave them.
@@ -14,6 +16,68 @@ Release 1.1 is release 1.0's layout, run ``final-9`` built again, with the
 power recovery ECO applied to it. The release run ``release-1.3`` built all
 four from a clean checkout, signed off release 1.3's layout, and wrote its
 views and read them back.
+
+The speed grade (release 1.4)
+-----------------------------
+
+Release 1.4 is a second product: revision 2 of the block at 1.12 GHz
+(892 ps), for the faster part of the GPU family. It takes release 1.3's
+slot in the cluster. Its function, registers and cycle counts are release
+1.3's (Interface, section Revision 2), and only the clock changes. Its
+layout is a new implementation from synthesis at 892 ps, so you get a set
+of views of its own, with the same file names, from ``make views`` in
+``build/views_fast/`` (release 1.3's stay in ``build/views/``). The
+release run ``release-1.4`` wrote both sets and read them back.
+
+What stays as in release 1.3:
+
+- The outline, the pins with their shapes, layers and order, and the M8
+  and M9 supply straps. The sign-off frozen check of
+  ``signoff/dmt_fast.toml`` holds them to release 1.3's routed layout, and
+  ``dmt.lef`` of the speed grade is the same file as release 1.3's, so a
+  cluster floorplan made for release 1.3 takes the speed grade unchanged.
+- The feed points of the cluster grid and the share of the drop: the
+  block drops 2.15% (13.6 mV) with the SRAMs at 5.3 and 2.12 mW, against
+  the 3% that it shares with the cluster grid.
+- The port budgets in picoseconds (420, 500 and 380 ps, and 1.6 ns on the
+  ring), so the block's own part of each port path is 51 ps shorter, and
+  your side of each path keeps its time.
+
+What differs:
+
+- ``dmt.gds``, ``dmt.v`` and both SPEF files are those of the new layout.
+  Its cells, nets, scan chains and spare cells have their own names and
+  places, so take the speed grade's ``dmt.v`` and GDS together, and never
+  mix them with release 1.3's.
+- ``dmt_SS.lib`` and ``dmt_FF.lib`` are timed at 892 ps. The clock-tree
+  arcs move by a few picoseconds:
+
+  ==========  ============  ==================  ==================
+  model       clock         release 1.3 (ps)    release 1.4 (ps)
+  ==========  ============  ==================  ==================
+  SS          ``clk``       264.6 to 311.6      264.8 to 306.1
+  SS          ``ring_clk``  279.5 to 312.3      286.6 to 319.0
+  FF          ``clk``       160.7 to 192.0      158.8 to 188.0
+  FF          ``ring_clk``  158.4 to 176.4      161.8 to 179.6
+  ==========  ============  ==================  ==================
+
+  The minimum period of ``clk`` in the SS model is 869.9 ps, against the
+  892 ps clock. The port budgets count from the mean arrival at the
+  block's registers, 283.2 ps at SS and 172.7 ps at FF for ``clk``, and
+  305.5 ps and 171.9 ps for ``ring_clk``. Balance the spine to these.
+- ``dmt_func.sdc`` creates ``clk`` at 892 ps and bounds the resets and
+  both crossings at 892 ps. ``dmt_shift.sdc`` is timed as in release 1.3.
+- The block draws 62.325 mW at SS on the testbench's workload at
+  1.12 GHz, of which 1.908 mW is leakage, against the goal of 63.0 mW
+  (56.972 and 1.291 mW in release 1.3). 17.05% of its cells are SLVT.
+- The clock check measured 329.2 ps of insertion delay at the latest SRAM
+  clock pin and 29.9 ps of skew at SS (334.9 and 30.1 ps in release 1.3).
+
+Sign-off slack at 892 ps is +22.7 ps in setup at SS and +6.5 ps in hold at
+FF (shift mode), and the views give the same slacks within 0.9 ps
+(``fast-9``). Read ``CAPS`` as in release 1.3; nothing in the ring tells
+the two speed grades apart, so the cluster netlist must name the views of
+the grade that it is built for.
 
 Changes in release 1.3
 ----------------------
