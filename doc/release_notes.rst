@@ -12,7 +12,7 @@ its 1.12 GHz speed grade, is in work.
 =======  =======  ===================================  ==============  ==========================
 release  commit   change                               configuration   verdict of its release run
 =======  =======  ===================================  ==============  ==========================
-1.4      none     1.12 GHz speed grade of revision 2   ``dmt-fast``    not built yet
+1.4      none     1.12 GHz speed grade of revision 2   ``dmt-fast``    release run to come
 1.3      82f51a9  revision 2 in metal alone            ``dmt-metal``   ``SIGNOFF PASS``
 1.2      29edf7a  spare cells in the base layers       ``dmt-spare``   ``SIGNOFF PASS``
 1.1      5a35f35  power recovery                       ``dmt-power``   open on its power goal
@@ -48,9 +48,42 @@ take as long at the faster clock. The static drop is judged with 5.3 mW
 for each 256x128 SRAM and 2.12 mW for each 128x64 SRAM, and the power goal
 at the workload is 63.0 mW.
 
-Release 1.4 is in work. It has not been built or signed off, it has no
-release commit, and no figure of it is given. Until its release run gives
-``SIGNOFF PASS``, release 1.3 is the only signed-off product of revision 2.
+The flow is the released one with the settings that differ in
+``flow/fast.mk``: ``make fast`` synthesizes revision 2's patched copy for
+892 ps and lays it out in ``build/dmt_fast/``, and ``make signoff`` first
+copies release 1.3's routed layout, held to its sha256, as the start of
+the frozen check. Two steps are the speed grade's own:
+
+- The spare cells of release 1.2's mix go in after timing repair at
+  placement, on a grid of 15.12 um with centre nodes in the denser tiles,
+  through the procedures of release 1.2's ECO. A node at a corner of the
+  core, inside two port strips, moves across both, and clusters are added
+  where placed logic lies over one pitch from every cluster (runs
+  ``fast-2`` to ``fast-4``).
+- After the first global placement, setup's cells west of the height-store
+  column are mirrored into setup's band and spread again by incremental
+  global placement. At 892 ps the placer had left 21% of setup west of the
+  column, and the floorplan check failed (runs ``fast-5`` to ``fast-8``).
+
+Run ``fast-9`` gave ``SIGNOFF PASS`` at ``dmt-fast`` with its figures
+recorded: setup +22.7 ps at SS, hold +6.5 ps at FF, 62.325 mW at the
+workload with 1.908 mW of leakage, a static drop of 2.15%, 77,382 placed
+cells with 17.05% SLVT, an insertion delay of 329.2 ps and a skew of
+29.9 ps. Every check of the project's own passed on its layout, and the
+spares reach every logic cell within 15.6 um against 18.3 um. Its abstract
+is the same file as release 1.3's. Its release run from a clean checkout
+is still to come, so release 1.4 has no release commit yet.
+
+What stays open with release 1.4:
+
+- Global routing ends 61 tracks over the adjusted capacity, with no marker
+  after detailed routing, as release 1.0 does with 69.
+- Hold at FF leaves +6.5 ps in the shift mode, since the ECO stage repairs
+  only ends that miss, below the 10 ps margin of the clock-tree stage.
+- The mutant survivors 108 and 111 in the decoder and the three unproved
+  branch points are those of revision 2's RTL, shared with release 1.3.
+- The SRAMs have typical views only, so setup and power figures through
+  them are estimates, as for every release.
 
 Release 1.3: revision 2 in metal alone
 --------------------------------------
