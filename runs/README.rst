@@ -74,6 +74,8 @@ run                stage reached         WNS         TNS          hold    overfl
                    spread
 `fast-9`_          speed grade, whole    +22.7       0            +6.5    61        0     11,500.3 um2, 61.3%, 62.325
                    sign-off                                                               mW, PASS with the record
+`release-1.4`_     release sign-off      +22.7       0            +6.5    --        0     same layout as fast-9,
+                   of the speed grade                                                     PASS with the record
 =================  ====================  ==========  ===========  ======  ========  ====  ===========================
 
 .. _synth-1: synth-1.rst
@@ -115,6 +117,7 @@ run                stage reached         WNS         TNS          hold    overfl
 .. _fast-7: fast-7.rst
 .. _fast-8: fast-8.rst
 .. _fast-9: fast-9.rst
+.. _release-1.4: release-1.4.rst
 
 Stage times
 -----------
