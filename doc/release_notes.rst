@@ -1,27 +1,28 @@
 Release notes
 =============
 
-``dmt`` has four releases, and a fifth is in work. Releases 1.1, 1.2 and
-1.3 are each an ECO on the routed database of the release before. The
+``dmt`` has five releases. Releases 1.1, 1.2 and 1.3 are each an ECO on
+the routed database of the release before, and release 1.4 is a new
+implementation of release 1.3's function at a faster clock. The
 released RTL, testbench, design description and scripts stay as they are,
 so ``make`` builds every release from one checkout and holds each earlier
 ``final.def`` to its release's sha256 before the next ECO starts. Release
-1.3, revision 2 of the block, is the signed-off product, and release 1.4,
-its 1.12 GHz speed grade, is in work.
+1.3, revision 2 of the block, and release 1.4, its 1.12 GHz speed grade,
+are the two signed-off products.
 
 =======  =======  ===================================  ==============  ==========================
 release  commit   change                               configuration   verdict of its release run
 =======  =======  ===================================  ==============  ==========================
-1.4      none     1.12 GHz speed grade of revision 2   ``dmt-fast``    release run to come
+1.4      afc1222  1.12 GHz speed grade of revision 2   ``dmt-fast``    ``SIGNOFF PASS``
 1.3      82f51a9  revision 2 in metal alone            ``dmt-metal``   ``SIGNOFF PASS``
 1.2      29edf7a  spare cells in the base layers       ``dmt-spare``   ``SIGNOFF PASS``
 1.1      5a35f35  power recovery                       ``dmt-power``   open on its power goal
 1.0      a31ee64  first release                        ``dmt``         ``SIGNOFF PASS``
 =======  =======  ===================================  ==============  ==========================
 
-You find the figures of releases 1.0 to 1.3 in the targets table of the
+You find the figures of releases 1.0 to 1.4 in the targets table of the
 README. Each release run has a record in ``runs/`` (``release-1.0`` to
-``release-1.3``) with its verdicts, stage times and figures. Only
+``release-1.4``) with its verdicts, stage times and figures. Only
 ``SIGNOFF PASS`` from the sign-off command signs a configuration off. The
 SRAMs have typical timing views only, so every figure that passes through
 them is an estimate.
@@ -71,8 +72,21 @@ workload with 1.908 mW of leakage, a static drop of 2.15%, 77,382 placed
 cells with 17.05% SLVT, an insertion delay of 329.2 ps and a skew of
 29.9 ps. Every check of the project's own passed on its layout, and the
 spares reach every logic cell within 15.6 um against 18.3 um. Its abstract
-is the same file as release 1.3's. Its release run from a clean checkout
-is still to come, so release 1.4 has no release commit yet.
+is the same file as release 1.3's.
+
+The release run of 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is commit afc1222, which holds the ``dmt-fast`` rows of
+``runs/signoff.csv``. Its release run (``release-1.4``) built it from a
+clean checkout with an empty ``build/``, with a plain ``make signoff`` and
+then a plain ``make views``. Releases 1.0 to 1.3 came out byte for byte,
+and the speed grade's ``final.def`` came out as run ``fast-9``'s.
+``dmt-metal`` and ``dmt-fast`` each gave ``SIGNOFF PASS`` with 30 checks
+passed, the ``record`` check included, so every figure equals the runs
+that recorded them. The frozen check of ``dmt-fast`` passed. Every check of
+the project's own passed on both layouts and on revision 2's RTL, and the
+views of both products passed their check.
 
 What stays open with release 1.4:
 
@@ -84,6 +98,11 @@ What stays open with release 1.4:
   branch points are those of revision 2's RTL, shared with release 1.3.
 - The SRAMs have typical views only, so setup and power figures through
   them are estimates, as for every release.
+- The release run signed off ``dmt-metal`` and ``dmt-fast`` (``make
+  signoff``). The configurations ``dmt``, ``dmt-power`` and ``dmt-spare``,
+  whose modes moved into a file of their own, ran only the checks that read
+  the modes, on the release run's layouts, and passed them with their
+  records (run ``release-1.4``).
 
 Release 1.3: revision 2 in metal alone
 --------------------------------------
