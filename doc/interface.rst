@@ -308,7 +308,8 @@ decimated edge has 256 micro-triangles over 153 distinct vertices.
 
 The set of micro-triangles of a base triangle is fixed by these rules; the
 order in which they leave, and the slots they use, are free within the rules
-below. A vertex may be sent that no triangle names.
+below. A vertex may be sent that no triangle names, also after the last
+micro-triangle of its base triangle.
 
 Output ports
 ------------
