@@ -473,8 +473,9 @@ from a ring reset until the core has captured the default, and from a core
 reset until the core has fetched ``TARGET`` again. It is 0 otherwise. The
 bit is read live in the ring domain and is not sticky. A core reset reaches
 it two or three ``ring_clk`` cycles late, like the error bits. With no other
-transfer open, a write clears it within about 6 ``ring_clk`` cycles and 4
-``clk`` cycles.
+transfer open and both clocks at their rated periods, every read of
+``STATUS`` whose header arrives four or more ``ring_clk`` cycles after the
+last flit of the write shows bit 3 as 0.
 
 ``TARGET`` decides the level of every edge, and the two triangles on a
 shared edge agree on its level only when both use the same value. Write
