@@ -465,7 +465,8 @@ After a core reset whose pin is low for at most three ``clk`` cycles, with no
 ``TARGET`` write and no ring reset in the 40 ``ring_clk`` cycles before it,
 no request is high when the reset ends, so the core takes ``TARGET`` in one
 transfer and ``bt_ready`` rises within 20 ``clk`` cycles of the cycle in
-which ``rst_n`` rises.
+which ``rst_n`` rises. After a longer core reset, under the same
+conditions, ``bt_ready`` rises within 40 ``clk`` cycles.
 
 Status bit 3 shows whether the core holds the value of ``TARGET``. It is 1
 from a write to ``TARGET`` until the core has captured the value written,
