@@ -236,8 +236,9 @@ design as it stood. Only case 21 failed and needed a change of the RTL.
        the core has the new value.
      - serious
      - Fixed. ``TARGET`` is sampled once per triangle at beat 2. Writes are
-       allowed only while the block is drained of base triangles, and the
-       new ``STATUS`` bit 3 shows until the core holds the written value.
+       allowed only while no base-triangle beat is offered, after any beat
+       of a triangle, and the new ``STATUS`` bit 3 shows until the core
+       holds the written value.
      - Bench run ``ring_traffic``, which follows bit 3 after a write and
        after each reset, and every ``STATUS`` read of the bench.
 

@@ -412,9 +412,9 @@ a core reset until the core has fetched ``TARGET`` from the ring side.
 
 A ring reset alone clears the ring node and its registers and delivers the
 default ``TARGET`` to the core, which keeps working. Write ``TARGET`` only
-while the block is drained of base triangles: stop offering base-triangle
-beats, write, read ``STATUS`` until bit 3 is 0, and only then offer the
-next beat. Otherwise neighbouring triangles may use different values and
+while you offer no base-triangle beat, after any beat of a triangle: stop
+offering before the write, read ``STATUS`` until bit 3 is 0, and only then
+offer the next beat. Otherwise neighbouring triangles may use different values and
 leave cracks along their shared edges (Specification, section
 Configuration and resets).
 

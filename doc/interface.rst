@@ -480,11 +480,11 @@ last flit of the write shows bit 3 as 0.
 
 ``TARGET`` decides the level of every edge, and the two triangles on a
 shared edge agree on its level only when both use the same value. Write
-``TARGET`` only while the block is drained of base triangles: stop offering
-base-triangle beats before the write, read ``STATUS`` until bit 3 is 0, and
-only then offer the next beat. A write while base-triangle beats are accepted is outside this
-interface, because triangles accepted around it may use either value and
-can then leave cracks along their shared edges.
+``TARGET`` only while you offer no base-triangle beat, after any beat of a
+triangle: stop offering before the write, read ``STATUS`` until bit 3 is 0,
+and only then offer the next beat. A write while base-triangle beats are
+accepted is outside this interface, because triangles accepted around it
+may use either value and can then leave cracks along their shared edges.
 
 Resets
 ------
