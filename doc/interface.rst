@@ -133,7 +133,9 @@ boundary edge of the mesh may carry any cap up to the triangle's own
 micromap level.
 
 The i-th base triangle uses the i-th compressed block. Both streams are
-independent handshakes, and either may run ahead of the other.
+independent handshakes. The block takes at least one block ahead of its
+triangle and one triangle ahead of its block, and no more is promised, so
+offer each stream without waiting for beats of the other to be accepted.
 
 Compressed-block stream
 -----------------------
