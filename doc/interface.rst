@@ -508,6 +508,9 @@ triangle whose beat 0 was taken before the reset would have it read as
 beat 0, and every later triangle and block would then be misframed. Nothing
 in the streams lets the block detect this.
 
+Keep ``ring_clk`` running: after a core reset, ``bt_ready`` stays low until
+the core has fetched ``TARGET`` over the ring.
+
 A ring reset alone clears the ring node and its registers. A message in
 flight is dropped, and the ring input accepts nothing during the reset. After
 it, the first valid flit is taken as a header, and the core receives the
