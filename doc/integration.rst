@@ -410,13 +410,14 @@ beat of a new block, and the first triangle pairs with the first block. A
 beat held offered across the reset is dropped. ``bt_ready`` stays low after
 a core reset until the core has fetched ``TARGET`` from the ring side.
 
-A ring reset alone clears the ring node and its registers and delivers the
-default ``TARGET`` to the core, which keeps working. Write ``TARGET`` only
-while you offer no base-triangle beat, after any beat of a triangle: stop
-offering before the write, read ``STATUS`` until bit 3 is 0, and only then
-offer the next beat. Otherwise neighbouring triangles may use different values and
-leave cracks along their shared edges (Specification, section
-Configuration and resets).
+A ring reset alone clears the ring node and resets ``TARGET``, and leaves
+``STATUS`` bits 0 to 2 as they were. It delivers the default ``TARGET`` to
+the core, which keeps working. Write ``TARGET`` only while you offer no
+base-triangle beat, after any beat of a triangle: stop offering before the
+write, read ``STATUS`` until bit 3 is 0, and only then offer the next beat.
+Otherwise neighbouring triangles may use different values and leave cracks
+along their shared edges (Specification, section Configuration and
+resets).
 
 Ring
 ----

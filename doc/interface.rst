@@ -511,10 +511,11 @@ in the streams lets the block detect this.
 Keep ``ring_clk`` running: after a core reset, ``bt_ready`` stays low until
 the core has fetched ``TARGET`` over the ring.
 
-A ring reset alone clears the ring node and its registers. A message in
-flight is dropped, and the ring input accepts nothing during the reset. After
-it, the first valid flit is taken as a header, and the core receives the
-default ``TARGET``. The core keeps working through a ring reset.
+A ring reset alone clears the ring node and resets ``TARGET``, and leaves
+``STATUS`` bits 0 to 2 as they were. A message in flight is dropped, and the
+ring input accepts nothing during the reset. After it, the first valid flit
+is taken as a header, and the core receives the default ``TARGET``. The
+core keeps working through a ring reset.
 
 A reset of either side while a transfer of ``TARGET`` is open leaves both
 sides idle and then starts the transfer again, so the core never holds a
