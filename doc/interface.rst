@@ -240,7 +240,7 @@ For each vertex with position (x, y, z, w), in FP32 with the rules above:
    x, y, z, w is a NaN or an infinity.
 2. A seed r0 for 1/w is formed from the top seven fraction bits m of w and
    its biased exponent E. With S = floor(65536 / (128 + m + 0.5) + 0.5), a
-   9-bit value from 256 to 510, r0 has biased exponent 253 - E and fraction
+   9-bit value from 257 to 510, r0 has biased exponent 253 - E and fraction
    bits [22:15] equal to S[7:0], the other fraction bits zero. If 253 - E is
    not above zero, r0 is +0.
 3. Two Newton steps follow, each ``e = fma(-w, r, 1)`` then
