@@ -116,8 +116,9 @@ A bank's chip enable is high only in a cycle in which the bank is written,
 or read for the lane or for the decoder. The banks hold their read data
 until the next read, so an enable in any other cycle only spends power.
 While the block holds no base triangle and no block, every chip enable is
-low. The bench checks this at the macro pins (Verification, section Memory
-enables).
+low. The testbench fails a run in which a bank is read at one address 32
+cycles in a row, as an enable held high while idle does (Verification,
+section Memory enables).
 
 Lane
 ----
